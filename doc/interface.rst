@@ -1,0 +1,297 @@
+Bayeux-CSITX interface specification
+=====================================
+
+This page gives what you see at the ports and registers of ``csitx``, fully enough to verify the block from. The coding rules, the packet format and the link restart are in the Bayeux-CSITX specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - south
+     - core clock, 900 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core domain reset, active low
+   * - pix_valid
+     - in
+     - 1
+     - clk_core
+     - south
+     - the four pixels on ``pix_data`` are valid
+   * - pix_frame_start
+     - in
+     - 1
+     - clk_core
+     - south
+     - first pixel of a frame
+   * - pix_line_start
+     - in
+     - 1
+     - clk_core
+     - south
+     - first pixel of a line
+   * - pix_frame_end
+     - in
+     - 1
+     - clk_core
+     - south
+     - last pixel of a frame
+   * - pix_data
+     - in
+     - 40
+     - clk_core
+     - south
+     - quarter k in bits 10k+9 to 10k
+   * - pix_ready
+     - out
+     - 1
+     - clk_core
+     - south
+     - a frame may start
+   * - clk_ppi
+     - in
+     - 1
+     -
+     - north
+     - PPI word clock, 281.25 MHz
+   * - rst_ppi_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - PPI domain reset, active low
+   * - ppi_request_hs
+     - out
+     - 1
+     - clk_ppi
+     - north
+     - high-speed burst request
+   * - ppi_ready_hs
+     - in
+     - 1
+     - clk_ppi
+     - north
+     - the PHY takes the word on ``ppi_data``
+   * - ppi_data
+     - out
+     - 64
+     - clk_ppi
+     - north
+     - lane k in bits 16k+15 to 16k
+   * - ppi_upper_valid
+     - out
+     - 4
+     - clk_ppi
+     - north
+     - the high byte of lane k is valid
+   * - clk_reg
+     - in
+     - 1
+     -
+     - north
+     - register clock, 100 MHz
+   * - rst_reg_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - register domain reset, active low
+   * - reg_req
+     - in
+     - 1
+     - clk_reg
+     - north
+     - transfer request
+   * - reg_write
+     - in
+     - 1
+     - clk_reg
+     - north
+     - 1 for a write, 0 for a read
+   * - reg_addr
+     - in
+     - 8
+     - clk_reg
+     - north
+     - register index
+   * - reg_wdata
+     - in
+     - 32
+     - clk_reg
+     - north
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - clk_reg
+     - north
+     - transfer done
+   * - reg_rdata
+     - out
+     - 32
+     - clk_reg
+     - north
+     - read data, valid with ``reg_ack``
+   * - scan_en
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     -
+     - north
+     - test mode: bypasses reset synchronizers, opens clock gates
+   * - scan_in
+     - in
+     - 11
+     - per chain
+     - north
+     - chain inputs
+   * - scan_out
+     - out
+     - 11
+     - per chain
+     - north
+     - chain outputs
+
+Every output is driven from a flop. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
+
+Pixel port
+----------
+
+The readout starts a frame only in a cycle in which ``pix_ready`` is high, by asserting ``pix_frame_start``, ``pix_line_start`` and ``pix_valid`` together. Every line carries exactly 2,048 valid beats, the first with ``pix_line_start``. The last beat of the frame carries ``pix_frame_end``. The next ``pix_frame_start`` follows at least 16 cycles after ``pix_frame_end``. ``pix_valid`` may be low in any cycle, and lines may follow each other with no gap.
+
+``pix_ready`` is low while the core domain is in reset or in a link restart, while ``CONTROL.enable`` is 0, while the core holds no committed configuration, and while two frames wait in the merge. It rises again without any action of the readout. A frame that started while ``pix_ready`` was high is coded to its end even if ``pix_ready`` falls. A ``pix_frame_start`` in a cycle in which ``pix_ready`` is low is ignored, and so is every beat until a frame start is accepted.
+
+PPI port
+--------
+
+The transmitter raises ``ppi_request_hs`` only while ``ppi_ready_hs`` is low. While ``ppi_request_hs`` is high, ``ppi_data`` and ``ppi_upper_valid`` hold the current word. The PHY takes the word in a cycle in which ``ppi_ready_hs`` is high, and the next word is presented in the following cycle. ``ppi_ready_hs`` may fall during a burst to stall it. The transmitter lowers ``ppi_request_hs`` in the cycle after the last word of the burst has been taken.
+
+The byte and lane order, the spacer words between packets and the two burst modes are in the specification's sections on packets and PPI.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` is high. ``reg_ack`` is high for one cycle, in the cycle after the block first sees ``reg_req`` high with ``reg_ack`` low. A write takes effect at the clock edge that raises ``reg_ack``, and a read returns ``reg_rdata`` with ``reg_ack``. The host may present the next transfer in the cycle after ``reg_ack``, so transfers can follow each other every second cycle. ``reg_ack`` is never high while the register domain is in reset, and a request held across the end of a reset is answered as a new one.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses not listed read 0 and ignore writes, and are still acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - read
+     - 0x43535801
+     - block identifier and revision
+   * - 0x01
+     - CONTROL
+     - read, write
+     - 0x0
+     - bit 0 enable, bit 1 burst_per_packet, bits 3:2 virtual channel
+   * - 0x02
+     - BUDGET
+     - read, write
+     - 1216
+     - bits 13:0 rate-control budget in bits per 256 pixels
+   * - 0x03
+     - LOWER
+     - read, write
+     - 912
+     - bits 13:0 lower threshold in bits per 256 pixels
+   * - 0x04
+     - RATE
+     - read, write
+     - 0x40
+     - bits 7:0 hold-off in pixels, bits 10:8 t_min
+   * - 0x05
+     - DELIMITER
+     - read, write
+     - 16
+     - bits 7:0 spacer words between packets of a burst
+   * - 0x06
+     - COMMIT
+     - read, write
+     - 0x0
+     - write 1 to bit 0 to commit the shadow set; bit 0 reads 1 while a commit is pending
+   * - 0x07
+     - STATUS
+     - read, write 1 to clear
+     - 0x0
+     - bits 3:0 truncation in slice k, bit 4 line dropped, bit 5 frame cut by a link restart, bit 6 packet cut by a core reset
+   * - 0x08
+     - FRAMES
+     - read
+     - 0x0
+     - bits 15:0 Frame End packets sent, wrapping
+   * - 0x09
+     - DROPPED
+     - read
+     - 0x0
+     - bits 15:0 frames cut by a link restart, wrapping
+
+A write of a hold-off below 16 stores 16. ``CONTROL.enable`` acts directly, through a synchronizer. The other fields of ``CONTROL`` and the registers ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER`` form the shadow set, which reads back as written and reaches the data path only through a commit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to a shadow register while a commit is pending
+     - the shadow register changes; the pending set does not
+   * - ``COMMIT`` written while a commit is pending
+     - ignored; the pending set is taken as it was
+   * - commit close to a frame start
+     - the core takes the whole set either at that frame start or at the next one; the order is free, and no frame uses parts of two sets
+   * - read of ``FRAMES`` or ``DROPPED`` in the cycle the count changes
+     - returns the old or the new value; the order is free
+   * - write 1 to a ``STATUS`` bit in the cycle its event arrives
+     - the bit stays set, so the event is never lost
+   * - two events of one ``STATUS`` bit close together
+     - the bit is set once
+   * - ``CONTROL.enable`` cleared during a frame
+     - the frame is completed, and ``pix_ready`` falls
+   * - ``rst_reg_n`` during a transfer
+     - the transfer is not acknowledged; the registers return to their defaults, the defaults are committed and taken at the next accepted frame start
+   * - ``rst_core_n`` during a frame
+     - link restart: an open packet is completed with filler and a failing CRC, Frame End follows, and ``pix_ready`` rises once the restart is complete and the committed set has been taken again
+   * - ``rst_ppi_n`` during a burst
+     - the burst ends at once, the rest of the frame is dropped and counted in ``DROPPED``, and the next accepted frame starts clean
+   * - frame start in the first cycle that ``pix_ready`` is high after a reset
+     - accepted, and coded from its first pixel
+   * - register access in the first cycle after ``rst_reg_n`` is released
+     - acknowledged normally once the reset synchronizer has released the domain, at most three ``clk_reg`` cycles later
+   * - ``ppi_ready_hs`` in the first cycle after ``rst_ppi_n`` is released
+     - ignored while ``ppi_request_hs`` is low
+
+Status events and counters cross into the register domain through synchronizers, so a read sees an event a few ``clk_reg`` cycles after it happened.

@@ -1,0 +1,445 @@
+Bayeux-CSITX specification
+==========================
+
+Bayeux-CSITX compresses the RAW10 Bayer output of a stacked image sensor's readout and sends it over a four-lane CSI-2 link through a 64-bit PPI. The readout delivers each 8,192-pixel line as four column quarters of 2,048 pixels, one pixel per core cycle per quarter. At 3.6 Gpixel/s this sets the core clock to 900 MHz (1.111 ns). Four identical encoder slices code one quarter each. A central spine feeds the slices, runs the rate control, merges the four coded segments of a line into one long packet and drives the PHY.
+
+The kit is ASAP7. You will find the ports and registers in the Interface specification, and the review findings with their tests in the Design review record.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - slice (hardened, four instances u_slice0 to u_slice3)
+     - csitx_slice
+     - input registers, line buffer (three SRAMs), predictor, quantizer, context store, Golomb-Rice coder, running length sum, bit packer, coded-line FIFO (one SRAM), line reports
+   * - csitx (top)
+     - csitx
+     - pixel input, rate controller, segment merge, packet FIFO, packetizer, register block, reset and configuration crossings
+
+Each slice contains four ``fakeram_256x64`` macros (``u_linebuf0`` to ``u_linebuf2`` and ``u_fifo``), used through the ``sram_256x64`` wrapper. Clock gates, synchronizers and reset synchronizers are used only through ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+
+Pixel input
+-----------
+
+Pixels arrive on ``pix_data`` with ``pix_valid``. Quarter *k* occupies bits 10k+9 to 10k and goes to slice *k*. ``pix_line_start`` marks the first pixel of a line and ``pix_frame_start`` the first pixel of a frame, together with ``pix_line_start``. ``pix_frame_end`` marks the last pixel of a frame. Every line has exactly 2,048 valid pixels per quarter. ``pix_valid`` can be low in any cycle, and the coded output never depends on such gaps.
+
+The readout must keep these rules:
+
+* A frame starts only in a cycle in which ``pix_ready`` is high.
+* A frame ends with ``pix_frame_end`` before the next ``pix_frame_start``, and the next frame starts at least 16 cycles after it. This lets the last rate-control decisions of a frame settle before the next frame starts.
+* A frame has at least one line.
+
+A frame whose start is accepted is coded to its end, even if ``pix_ready`` falls during it. Pixels outside an accepted frame are discarded.
+
+Within a slice, *x* is the column within the quarter (0 to 2,047), *y* the line within the frame, and *n* the pixel's index within the frame, counted over the slice's own pixels (n = 2048y + x). *X* is the input pixel and *R* the reconstructed value that both the encoder and the decoder hold.
+
+Prediction
+----------
+
+The neighbours are the reconstructed values of the same colour:
+
+* a = R(x-2, y), b = R(x, y-2), c = R(x-2, y-2), d = R(x+2, y-2)
+
+Where a neighbour lies outside the frame or the quarter, a substitute is used, in this order:
+
+#. For y of 2 or more: c = b when x < 2, and d = b when x > 2045.
+#. a = b when x < 2 and y is 2 or more. a = 512 when x < 2 and y < 2.
+#. For y < 2: b = c = d = a.
+
+The median edge predictor gives P:
+
+* P = min(a, b) when c >= max(a, b)
+* P = max(a, b) when c <= min(a, b)
+* P = a + b - c otherwise
+
+P always lies in 0 to 1,023.
+
+Context
+-------
+
+The gradients g1 = d - b, g2 = b - c and g3 = c - a select one of ``CONTEXTS`` contexts. Each gradient's magnitude is quantized into levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Level 0
+     - Level 1
+     - Level 2
+     - Level 3
+     - Levels 4 to 7
+   * - Q2
+     - \|g\| < 16
+     - otherwise
+     -
+     -
+     -
+   * - Q4
+     - \|g\| < 4
+     - \|g\| < 16
+     - \|g\| < 64
+     - otherwise
+     -
+   * - Q8
+     - \|g\| < 2
+     - \|g\| < 4
+     - \|g\| < 8
+     - \|g\| < 16
+     - \|g\| < 32, < 64, < 128, otherwise
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTEXTS
+     - Context index
+   * - 32
+     - 8 Q4(g1) + 2 Q4(g2) + Q2(g3)
+   * - 64
+     - 16 Q4(g1) + 4 Q4(g2) + Q4(g3)
+   * - 128
+     - 16 Q8(g1) + 4 Q4(g2) + Q4(g3)
+
+A context entry holds the accumulated magnitude A (16 bits) and the count N (7 bits). Every entry is set to A = 16, N = 1 at each frame start. The Golomb-Rice parameter k of a pixel is taken from the entry as it stands before the pixel's own update: k is the smallest value from 0 to 11 with N x 2^k >= A, and 11 when there is none.
+
+Quantization and reconstruction
+-------------------------------
+
+The step is s = 2^t, with the step exponent t from 0 to 7. t = 0 is lossless. The residual is e = X - P, and the quantized residual is
+
+* q = e when t = 0
+* q = sign(e) x ((\|e\| + 2^(t-1)) >> t) when t > 0
+
+The reconstructed value is R = clamp(P + q x 2^t, 0, 1023). It differs from X by at most s/2.
+
+After coding, the context entry is updated: A' = A + \|q\| and N' = N + 1. When N' reaches 64, the entry becomes A = A' >> 1 and N = 32, otherwise A = A' and N = N'. A never exceeds 65,472, so 16 bits suffice.
+
+Golomb-Rice code
+----------------
+
+The residual is mapped to M = 2q for q >= 0 and M = -2q - 1 for q < 0, so M lies in 0 to 2,046. With u = M >> k:
+
+* For u < 20 the code is u zero bits, a one bit and the k low bits of M, most significant first. Its length is u + 1 + k, at most 31 bits.
+* Otherwise the code is an escape: 20 zero bits, a one bit and M in 11 bits, 32 bits in all.
+
+The code length L of a pixel is the number of bits written, from 1 to 32. An uncoded pixel has L = 0.
+
+Packer and segments
+-------------------
+
+Codes are packed most significant bit first into 64-bit words (bit 63 is the first bit of a word). The bits of one line of one slice form its segment. At the end of the line the last word is padded with zero bits, so a segment is a whole number of words, from 0 to 256. Each word goes into the slice's coded-line FIFO, a 256-word SRAM.
+
+When the last word of a segment has been written, the slice pushes a line report onto its report queue, which holds four reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - length
+     - 9
+     - words in the segment
+   * - first
+     - 12
+     - column of the first uncoded pixel, 2,048 when every pixel was coded
+   * - line
+     - 12
+     - y
+   * - frame
+     - 2
+     - frame count modulo 4, the same in all slices
+   * - frame end
+     - 1
+     - the line is the last of its frame
+   * - step
+     - 3
+     - t in force for pixel x = 0 of the line
+
+Truncation and dropped lines
+----------------------------
+
+The pipeline never stalls, so a full FIFO is met by not coding. The slice decides in S2, for every pixel, whether it is coded:
+
+* A line is dropped when, as its pixel x = 0 enters S2, the reports in the queue and the lines still to report add up to four. A dropped line gets no segment and no report.
+* A line is truncated at the first pixel that enters S2 while fewer than six FIFO words are free (256 minus the words written and not yet read out). Six words hold every code that the pixels in S3 to S7, the packer's remainder, the pixel itself and the final padding can still add.
+* Every pixel of a dropped line, and every pixel of a truncated line from the first uncoded one on, is uncoded.
+
+An uncoded pixel is reconstructed as its prediction (R = P, q = 0), updates no context, and adds no bits and L = 0. It still enters the line buffer and the running length sum. The descriptor gives the first uncoded pixel of each segment, and the line numbers show a dropped line, so a decoder stays in step with the encoder. The merge sets the sticky status bits for truncation and dropped lines.
+
+Rate control
+------------
+
+Each slice sends the running sum S of the code lengths of its last 256 pixels with every pixel, from S4:
+
+* S(n) = L(n-255) + ... + L(n), where lengths before the frame's first pixel count as 0. S lies in 0 to 8,192.
+
+The rate controller in the spine keeps, for each slice, the step exponent t and a hold-off count H. At the frame start (as the frame's first pixel enters the spine) it sets t = t_min and H = 0 and sends t_min to the slice to apply from n = 0. For each pixel n of the slice, in order:
+
+#. If H > 0, H is decremented and nothing else changes.
+#. Otherwise, if S(n) > budget and t < 7, t is incremented and H = hold-off.
+#. Otherwise, if S(n) < lower and t > t_min, t is decremented and H = hold-off.
+
+A change made at pixel n applies from pixel n + 10 of the same frame. A change whose pixel lies beyond the end of the frame is dropped. The hold-off is at least 16, so at most one change is pending in a slice.
+
+The offset of 10 follows from the loop. Pixel n's length is formed in S4, two stages after its S2. Pixel n + 10 enters S2 at the earliest ten cycles after pixel n did, that is eight cycles after pixel n's S4. The sum leaves the slice through its output register, crosses to the spine's input register, the controller's decision register and the spine's output register, and enters the slice's input register. The loop takes six cycles and must take at most eight, which an assertion checks. Because the update carries the pixel index from which it applies (``rc_apply``), gaps in ``pix_valid`` never move it.
+
+A decoder repeats every decision, because it sees the same code lengths and the descriptor carries the settings in force. The FIFO level plays no part in the step, because it depends on PHY stalls that a decoder cannot see. Truncation alone protects the FIFO.
+
+The settings are the budget (default 1,216 bits, 4.75 bit/pixel), the lower threshold (default 912 bits, 3.5625 bit/pixel), the hold-off (default 64 pixels, at least 16) and t_min (default 0).
+
+Line buffer
+-----------
+
+The line buffer holds the reconstructed rows y-1 and y-2 of the quarter, six pixels per word. Pixel 6j+i of a row lies in bits 10i+9 to 10i of word j, and bits 63 to 60 are zero. A row takes 342 words (2,048 = 341 x 6 + 2), and word 341 holds pixels 2,046 and 2,047. Word j of row y lies in SRAM j mod 3 (``u_linebuf0`` to ``u_linebuf2``) at address 114 (y mod 2) + j div 3, so the two rows take 684 of the 768 words.
+
+Row y overwrites row y-2 word by word behind the reads. The read of word j+1 of row y-2 and the write of word j-1 of row y always fall in different SRAMs, so they can share a cycle. No SRAM ever sees two accesses in one cycle, which an assertion checks. The line buffer is not cleared at a frame start, because the first two rows of a frame use substitutes.
+
+The kit's SRAM view gives unknown read data in a cycle without a read, so ``sram_256x64`` captures the read data in the cycle after a read and holds it until the next read. The kit's simulation model also ORs a write into the old word, which the macro does not do, so every simulation uses the project's own model of ``fakeram_256x64`` with a plain overwrite and the same read timing.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - input registers; b, c and d unpacked from the row-above window
+   * - S1
+     - median edge prediction from a, b and c; context index from g1, g2 and g3
+   * - S2
+     - coded or uncoded decision; residual, quantization, reconstruction and clamp; step update applied
+   * - S3
+     - read, update and write of the context entry; k
+   * - S4
+     - mapping, code word and length; running sum of the last 256 lengths
+   * - S5, S6
+     - bit packer into 64-bit words
+   * - S7
+     - coded-line FIFO write
+
+Every stage carries a valid bit, and stages move every cycle. State (the left-neighbour registers, the contexts, the line buffer, the length history and the packer) changes only for a valid pixel.
+
+The left neighbour a of pixel n is R of pixel n-2. It leaves S2 of pixel n-2 and enters S1 of pixel n two cycles later, so prediction, quantization and reconstruction close in two cycles. The context entry of pixel n is read, updated and written in S3 in one cycle, so pixel n+1 already sees it. The coder therefore behaves exactly like a sequential encoder.
+
+The last pixels of a line leave the pipeline by themselves, and the packer flushes at the end of each line. Each context entry has its own clock gate, enabled for its write and at the frame start.
+
+The coded-line FIFO SRAM is single-ported. A word from S7 is written in the cycle it arrives. The spine requests words with ``seg_pop``, and the slice reads them in cycles without a write and returns them in order on ``seg_data`` with ``seg_data_valid``. The spine has at most four requests outstanding to each slice.
+
+Segment merge and line descriptor
+---------------------------------
+
+When all four slices hold a line report, the merge takes the four reports at once. It sends the line descriptor and then the coded words, one from each segment in turn (slice 0, 1, 2, 3), skipping segments that are finished. The line's packet payload is the descriptor followed by those words, so the word count is known before the header is sent.
+
+.. list-table:: Line descriptor (three 64-bit words)
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:52
+     - line number y
+   * - 0
+     - 51:38
+     - budget
+   * - 0
+     - 37:24
+     - lower threshold
+   * - 0
+     - 23:16
+     - hold-off
+   * - 0
+     - 15:13
+     - t_min
+   * - 0
+     - 12
+     - last line of the frame
+   * - 0
+     - 11:0
+     - step exponent at x = 0, slice 0 in bits 11:9 to slice 3 in bits 2:0
+   * - 1
+     - 63:0
+     - segment length in words, slice 0 in bits 63:48 to slice 3 in bits 15:0
+   * - 2
+     - 63:0
+     - first uncoded pixel, slice 0 in bits 63:48 to slice 3 in bits 15:0
+
+The settings in the descriptor are those the frame started with. The merge keeps them for each frame in flight, and ``pix_ready`` stays low while two frames wait in the merge, so that the queue of settings never overflows.
+
+The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1 and wraps from 65,535 to 1.
+
+Packets
+-------
+
+Every line becomes one CSI-2 long packet with data type 0x30 and the virtual channel from ``CONTROL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0
+     - data identifier: virtual channel in bits 7:6, data type in bits 5:0
+   * - 1, 2
+     - word count WC, least significant byte first
+   * - 3
+     - header ECC
+   * - 4 to WC+3
+     - payload: the descriptor and coded words, each word most significant byte first, then two pad bytes of 0x00
+   * - WC+4, WC+5
+     - CRC-16 of the payload, least significant byte first
+
+With m 64-bit payload words, WC = 8m + 2 and the packet is 8m + 8 bytes, exactly m + 1 PPI words.
+
+The header ECC is the CSI-2 Hamming code over D[23:0], where D[7:0] is byte 0, D[15:8] byte 1 and D[23:16] byte 2. Bits 7 and 6 of the ECC byte are zero, and bits 5 to 0 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - XOR of D bits
+   * - P5
+     - 10 11 12 13 14 15 16 17 18 19 21 22 23
+   * - P4
+     - 4 5 6 7 8 9 16 17 18 19 20 22 23
+   * - P3
+     - 1 2 3 7 8 9 13 14 15 19 20 21 23
+   * - P2
+     - 0 2 3 5 6 9 11 12 15 18 20 21 22
+   * - P1
+     - 0 1 3 4 6 8 10 12 14 17 20 21 22 23
+   * - P0
+     - 0 1 2 4 5 7 10 11 13 16 20 21 22 23
+
+The checksum is the CSI-2 CRC-16: polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, each byte taken least significant bit first, no final inversion. It covers every payload byte, the pad bytes included.
+
+Frame Start (data type 0x00) and Frame End (0x01) are short packets of four bytes: the data identifier, the frame number least significant byte first, and the ECC.
+
+PPI and lanes
+-------------
+
+Byte i of a PPI word (i = 0 to 7, in order of transmission) goes to lane i mod 4, in the low byte of the lane for i < 4 and the high byte for i >= 4, that is to ``ppi_data[16 (i mod 4) + 8 (i div 4) +: 8]``. A long packet fills whole words. A short packet fills bytes 0 to 3 of a word, and bytes 4 to 7 carry the spacer byte 0xFF.
+
+Between packets within a burst the transmitter sends spacer words (0xFF in every byte), at least ``DELIMITER`` of them and more until the next packet is ready. No packet's first byte is 0xFF, so the receiver finds each packet after the spacer. This is the packet delimiter of the CSI-2 transport-efficiency option.
+
+``ppi_upper_valid`` is 1111 in every word but the last word of a burst that ends with a short packet, where it is 0000.
+
+The transmitter raises ``ppi_request_hs`` to start a burst, with the first word on ``ppi_data``. The PHY takes a word in every cycle in which ``ppi_ready_hs`` is high, and the next word is presented in the following cycle. The transmitter lowers ``ppi_request_hs`` in the cycle after the last word of the burst is taken, and raises it again only while ``ppi_ready_hs`` is low.
+
+In the default mode all packets of a frame form one burst, from Frame Start to Frame End. With ``CONTROL.burst_per_packet`` every packet is a burst of its own, for a receiver without the delimiter option.
+
+Link budget and line blanking
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - lane capacity
+     - 64 bits x 281.25 MHz = 18.0 Gbit/s
+   * - line time
+     - 2,048 core cycles = 2,275 ns = 640 word clocks
+   * - coded payload at the budget
+     - 8,192 x 4.75 = 38,912 bits = 608 words
+   * - descriptor, segment padding, header and footer
+     - at most 8 words
+   * - packet delimiter at the default of 16
+     - 16 word clocks
+   * - spare per line
+     - at least 8 word clocks
+
+Lines can follow each other with no blanking in the default mode. In burst-per-packet mode each packet also costs the D-PHY exit and entry, about 360 ns (102 word clocks) at 4.5 Gbit/s per lane. A line at the budget then needs 616 + 102 = 718 word clocks, 2,552 ns or 2,297 core cycles, so the readout must leave at least 249 core cycles of blanking after each line.
+
+The coded-line FIFO holds the segment being sent (152 words at the budget) and the start of the next line. Since the merge drains each segment at about a quarter of the link rate, slightly more than the fill rate, the peak fill stays near 152 words at the budget and leaves about 100 words for rate-control overshoot and PHY stalls.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Entry
+     - Setup / hold uncertainty
+   * - core
+     - clk_core
+     - 1.111 ns
+     - south
+     - 30 ps / 10 ps
+   * - PPI word clock
+     - clk_ppi
+     - 3.555 ns
+     - north
+     - 100 ps / 10 ps
+   * - register
+     - clk_reg
+     - 10.0 ns
+     - north
+     - 300 ps / 10 ps
+
+The three clocks are mutually asynchronous. Each domain has an active-low reset pin (``rst_core_n``, ``rst_ppi_n``, ``rst_reg_n``), asserted asynchronously and released through ``reset_sync``. Every other flop resets synchronously from its domain's synchronized reset, because the kit's scan flops have no asynchronous reset. Clocks run during reset. Flops that only carry data have no reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 10 ns. ``scan_mode`` bypasses the reset synchronizers and opens the clock gates. Chains never mix clock domains, so no lockup latch is needed. A slice has two chains. The top adds one chain each for the spine's core, PPI and register domains, eleven in all on ``scan_in[10:0]`` and ``scan_out[10:0]``: chains 2k and 2k+1 belong to slice k, chain 8 to the spine's core domain, 9 to the PPI domain and 10 to the register domain.
+
+Link restart
+------------
+
+The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports restart together through a handshake, so that a reset of either side alone, however short, never leaves stale words in the link:
+
+#. The core side enters restart when ``rst_core_n`` is asserted or when the PPI side requests it. In restart, the slices are held in reset, the merge and the FIFO's write pointer are cleared, ``pix_ready`` is low and pixels are discarded. The core side raises its restart request to the PPI side.
+#. A reset of the PPI domain ends any burst at once and raises the PPI side's own request, which the core side answers by entering restart.
+#. When the PPI side sees the core's request, it stops reading the FIFO. If a packet is open, it completes it at the length its header promised, with payload bytes of 0x00 and the inverted CRC, so that the CRC cannot match, and sets ``STATUS.packet_cut``. If a frame is open, it sends Frame End. It then clears its read pointer and answers with done.
+#. The core side drops its request when it sees done, and the PPI side drops done when it sees the request fall. The core side leaves restart when it sees done fall. Both pointers are then zero.
+
+The core side discards pixels until the next accepted ``pix_frame_start``. A restart that cuts a frame at the input or in the merge increments ``DROPPED`` and sets ``STATUS.frame_cut``.
+
+A reset of the register domain alone returns the registers to their defaults, commits the defaults and leaves the other domains running. Because ``CONTROL.enable`` defaults to 0, ``pix_ready`` then falls and no new frame starts until software enables the block again. A frame in progress is completed.
+
+Configuration
+-------------
+
+Software writes the shadow registers (``CONTROL`` bits other than ``enable``, ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER``) and then writes ``COMMIT``. The register block copies the shadow set into a holding register and requests the core to take it. The core takes the whole set at the next accepted frame start, and the settings that the PPI side needs (virtual channel, burst mode and delimiter) travel with that frame's Frame Start through the packet FIFO. Every frame therefore uses one consistent set. ``COMMIT`` reads 1 until the core has taken the set, and a commit written while one is pending is ignored.
+
+After a core reset the core holds no set, and ``pix_ready`` stays low until it has taken the committed set again, which the register block sends on its own. ``enable`` takes effect through a synchronizer without a commit.
+
+Floorplan
+---------
+
+The die is about twice as tall as wide. Slices sit in mirrored pairs on either side of a central vertical channel: ``u_slice0`` (MY) and ``u_slice1`` (R0) at the bottom near the ``clk_core`` entry, ``u_slice2`` (MY) and ``u_slice3`` (R0) at the top. The channel between the columns and the channel between the rows are each at most 10 um wide. A band across the north edge holds the merge, the packetizer, the register block and the crossings. Pixel pins lie on the south edge, and the PPI, register and scan pins on the north edge.
+
+In a slice, the three line-buffer SRAMs stand in a column along the outer edge with their pins facing the logic, and the FIFO SRAM sits beside the spine-facing edge next to the merge port. Every slice pin lies on the spine-facing edge. The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7 and crosses the slices only on M7. The top grid has straps on M7, M8 and M9, and power enters on M9 from a bump array.
+
+The planned slice holds about 2,900 um2 of cells and 2,810 um2 of SRAM, so 53% utilization gives about 10,700 um2, for example 73 x 146 um, and a die of about 156 x 330 um. The outline is fixed at RTL freeze from the measured slice area.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - clock insertion, top (pin to slice clock pin)
+     - 300 ps
+   * - clock insertion, slice (clock pin to every flop and SRAM)
+     - 250 ps
+   * - margin to the 600 ps cap
+     - 50 ps
+   * - core skew across both levels
+     - 100 ps
+   * - static IR drop, top / slice
+     - 2.0% / 1.0%
+   * - SLVT share
+     - at most 35% of cells
+
+The partition constraint set is one SDC for all four slices. It sets the clock latency at the slice's clock pin to the top's insertion, the uncertainty, and port budgets that give 60% of the period outside the slice and 40% inside. It is rebudgeted once from flat timing of the assembled block with extracted parasitics of both levels, and a table records each port's budget against its worst flat slack in each instance, before and after.

@@ -169,6 +169,8 @@ The pipeline never stalls, so a full FIFO is met by not coding. The slice decide
 * A line is truncated at the first pixel that enters S2 while fewer than six FIFO words are free (256 minus the words written and not yet read out). Six words hold every code that the pixels in S3 to S7, the packer's remainder, the pixel itself and the final padding can still add.
 * Every pixel of a dropped line, and every pixel of a truncated line from the first uncoded one on, is uncoded.
 
+Report queues fill and drain together, so all four slices drop the same lines. A line truncated at x = 0 has a segment of zero words, the only way a segment can be empty.
+
 An uncoded pixel is reconstructed as its prediction (R = P, q = 0), updates no context, and adds no bits and L = 0. It still enters the line buffer and the running length sum. The descriptor gives the first uncoded pixel of each segment, and the line numbers show a dropped line, so a decoder stays in step with the encoder. The merge sets the sticky status bits for truncation and dropped lines.
 
 Rate control
@@ -184,7 +186,7 @@ The rate controller in the spine keeps, for each slice, the step exponent t and 
 #. Otherwise, if S(n) > budget and t < 7, t is incremented and H = hold-off.
 #. Otherwise, if S(n) < lower and t > t_min, t is decremented and H = hold-off.
 
-A change made at pixel n applies from pixel n + 10 of the same frame. A change whose pixel lies beyond the end of the frame is dropped. The hold-off is at least 16, so at most one change is pending in a slice.
+A change made at pixel n applies from pixel n + 10 of the same frame, so the next change can come no earlier than hold-off + 1 pixels after it. A change whose pixel lies beyond the end of the frame is dropped. The hold-off is at least 16, so at most one change is pending in a slice.
 
 The offset of 10 follows from the loop. Pixel n's length is formed in S4, two stages after its S2. Pixel n + 10 enters S2 at the earliest ten cycles after pixel n did, that is eight cycles after pixel n's S4. The sum leaves the slice through its output register, crosses to the spine's input register, the controller's decision register and the spine's output register, and enters the slice's input register. The loop takes six cycles and must take at most eight, which an assertion checks. Because the update carries the pixel index from which it applies (``rc_apply``), gaps in ``pix_valid`` never move it.
 
@@ -273,7 +275,7 @@ When all four slices hold a line report, the merge takes the four reports at onc
 
 The settings in the descriptor are those the frame started with. The merge keeps them for each frame in flight, and ``pix_ready`` stays low while two frames wait in the merge, so that the queue of settings never overflows.
 
-The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1 and wraps from 65,535 to 1.
+The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. When the last line of a frame is dropped, its Frame End follows only when the next frame's first report arrives. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1, wraps from 65,535 to 1 and restarts at 1 after a link restart.
 
 Packets
 -------
@@ -318,7 +320,7 @@ The header ECC is the CSI-2 Hamming code over D[23:0], where D[7:0] is byte 0, D
    * - P0
      - 0 1 2 4 5 7 10 11 13 16 20 21 22 23
 
-The checksum is the CSI-2 CRC-16: polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, each byte taken least significant bit first, no final inversion. It covers every payload byte, the pad bytes included.
+The checksum is the CSI-2 CRC-16: polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, each byte taken least significant bit first, no final inversion. It covers every payload byte, the pad bytes included. Over the ASCII bytes ``123456789`` it gives 0x6F91.
 
 Frame Start (data type 0x00) and Frame End (0x01) are short packets of four bytes: the data identifier, the frame number least significant byte first, and the ECC.
 

@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+
+module sync_bit (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  // Sample the foreign signal twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule

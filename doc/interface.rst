@@ -172,7 +172,7 @@ Ports
      - north
      - chain outputs
 
-Every output is driven from a flop. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
+Every output is driven from a flop. The flops reset synchronously, so ``pix_ready``, ``ppi_request_hs`` and ``reg_ack`` fall at the first edge of their clock after the reset pin is asserted. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
 Pixel port
 ----------

@@ -273,9 +273,9 @@ When all four slices hold a line report, the merge takes the four reports at onc
      - 63:0
      - first uncoded pixel, slice 0 in bits 63:48 to slice 3 in bits 15:0
 
-The settings in the descriptor are those the frame started with. The merge keeps them for each frame in flight, and ``pix_ready`` stays low while two frames wait in the merge, so that the queue of settings never overflows.
+The settings in the descriptor are those the frame started with. The merge keeps them for each frame in flight, and ``pix_ready`` stays low while two accepted frames are not finished in the merge, so that the table of settings never overflows. A frame is finished at its frame-end line, when a later frame's report arrives, or 63 idle merge cycles after its input ended, which covers a frame whose last lines were dropped.
 
-The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. When the last line of a frame is dropped, its Frame End follows only when the next frame's first report arrives. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1, wraps from 65,535 to 1 and restarts at 1 after a link restart.
+The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. When the last line of a frame is dropped, its Frame End follows only when the next frame's first report arrives. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1, wraps from 65,535 to 1. It restarts at 1 after a core reset and continues across a restart that the PPI side asked for.
 
 Packets
 -------
@@ -329,7 +329,7 @@ PPI and lanes
 
 Byte i of a PPI word (i = 0 to 7, in order of transmission) goes to lane i mod 4, in the low byte of the lane for i < 4 and the high byte for i >= 4, that is to ``ppi_data[16 (i mod 4) + 8 (i div 4) +: 8]``. A long packet fills whole words. A short packet fills bytes 0 to 3 of a word, and bytes 4 to 7 carry the spacer byte 0xFF.
 
-Between packets within a burst the transmitter sends spacer words (0xFF in every byte), at least ``DELIMITER`` of them and more until the next packet is ready. No packet's first byte is 0xFF, so the receiver finds each packet after the spacer. This is the packet delimiter of the CSI-2 transport-efficiency option.
+Between packets within a burst the transmitter sends spacer words (0xFF in every byte), at least ``DELIMITER`` of them and more until the next packet is ready. A line packet starts only when 12 of its payload words, or all of them, wait in the packet FIFO, so a burst never runs dry. No packet's first byte is 0xFF, so the receiver finds each packet after the spacer. This is the packet delimiter of the CSI-2 transport-efficiency option.
 
 ``ppi_upper_valid`` is 1111 in every word but the last word of a burst that ends with a short packet, where it is 0000.
 
@@ -403,7 +403,7 @@ The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports res
 #. When the PPI side sees the core's request, it stops reading the FIFO. If a packet is open, it completes it at the length its header promised, with payload bytes of 0x00 and the inverted CRC, so that the CRC cannot match, and sets ``STATUS.packet_cut``. If a frame is open, it sends Frame End. It then clears its read pointer and answers with done.
 #. The core side drops its request when it sees done, and the PPI side drops done when it sees the request fall. The core side leaves restart when it sees done fall. Both pointers are then zero.
 
-The core side discards pixels until the next accepted ``pix_frame_start``. A restart that cuts a frame at the input or in the merge increments ``DROPPED`` and sets ``STATUS.frame_cut``.
+The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every frame in flight in the core (accepted at the input and not yet finished by the merge), which can be two, and sets ``STATUS.frame_cut``. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted.
 
 A reset of the register domain alone returns the registers to their defaults, commits the defaults and leaves the other domains running. Because ``CONTROL.enable`` defaults to 0, ``pix_ready`` then falls and no new frame starts until software enables the block again. A frame in progress is completed.
 

@@ -1,0 +1,106 @@
+{
+  "top": "csitx",
+  "files": [
+    "rtl/sram_256x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/slice_coder.sv",
+    "rtl/slice_context.sv",
+    "rtl/slice_fifo.sv",
+    "rtl/slice_input.sv",
+    "rtl/slice_linebuf.sv",
+    "rtl/slice_packer.sv",
+    "rtl/slice_predict.sv",
+    "rtl/slice_quant.sv",
+    "rtl/slice_ratesum.sv",
+    "rtl/slice_report.sv",
+    "rtl/csitx_slice.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/spine_config_cdc.sv",
+    "rtl/spine_event_cdc.sv",
+    "rtl/spine_fetch.sv",
+    "rtl/spine_merge.sv",
+    "rtl/spine_packet_fifo.sv",
+    "rtl/spine_packetizer.sv",
+    "rtl/spine_pixel_in.sv",
+    "rtl/spine_rate.sv",
+    "rtl/spine_regs.sv",
+    "rtl/spine_restart.sv",
+    "rtl/csitx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ppi",
+      "period_ns": 3.555,
+      "target_ns": 3.555
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ppi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "csitx_tb",
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/csitx_tb_pkg.sv",
+      "tb/csitx_decoder.sv",
+      "tb/csitx_tb.sv",
+      "tb/packet_checker.sv",
+      "tb/phy_model.sv",
+      "tb/pixel_driver.sv",
+      "tb/pixel_source.sv",
+      "tb/reg_driver.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/csitx_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "csitx_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/csitx/config.mk",
+    "sdc": [
+      "constraints/csitx_func.sdc",
+      "constraints/csitx.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,42 @@
+# Encoder slice sign-off
+include = "signoff/slice.limits.toml"
+name = "slice"
+design = "designs/slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/results/asap7/slice/base/6_final.def"
+gds = "build/slice/results/asap7/slice/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Spine ports
+# 60% of the period lies outside the slice, and every port is driven and loaded as in the spine.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SRAM model
+# The kit's model ORs each write into the old word, so the project's own model stands in for it.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the two chains are stitched after global placement"

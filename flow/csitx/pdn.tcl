@@ -1,0 +1,37 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the spine grid
+# The spine's rows get the slice's own M1 to M6 pattern, which M7 straps pick up.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Add the upper straps
+# M7 crosses every slice's M6 supply pins, M8 and M9 spread the bump current. The M9 pitch is the bump pitch,
+# with VDD and VSS straps half a pitch apart, so each bump lands on a strap of its net.
+set bump $::env(BUMP_PITCH)
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump / 2.0 - 1.6}] -pitch $bump -offset [expr {$bump / 4.0}]
+
+# Connect the layers
+# V6 and V8 arrays get wider cut pitches, since the stock arrays break the deck's via spacing there.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the slices
+# Each slice's M6 straps are its supply pins, and the top's M7 straps come down onto them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells csitx_slice -halo {1 1 1 1}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

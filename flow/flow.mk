@@ -1,0 +1,162 @@
+# Synthesis and layout targets
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+BUILD_DIR ?= $(PROJECT_DIR)/build
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Stage whose database gives the partition views
+# 6_final once the slice routes, an earlier stage lets the top start sooner.
+VIEW_STAGE ?= 6_final
+HASH = sha256sum
+
+# Design files
+# The file lists come from the design descriptions, so a new RTL file needs no edit here.
+design_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json))
+SLICE_FILES ?= $(call design_files,slice)
+CSITX_FILES ?= $(call design_files,csitx)
+
+# Constraints by level
+# The layout flow reads them in its own mode (SDC_MODE=layout).
+SLICE_SDC = $(PROJECT_DIR)/constraints/slice.sdc
+CSITX_SDC = $(PROJECT_DIR)/constraints/csitx_func.sdc $(PROJECT_DIR)/constraints/csitx.sdc
+
+# Views the floorplan check reads
+CHECK_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+# Cells the layout may not use
+# DFFHQx4 has no scan twin, scan flops are swapped in by script, and the rest are the kit's usual bars.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL* DFFASRHQN*
+
+# Write a stamp only when its content changes
+# A stage reruns when the hash of its inputs changes, not when a file is merely touched.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ $(HASH) $(filter-out FORCE,$^) ; echo "$(1)" ; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis of one level
+# Arguments: level, top, RTL files, SDC files, black boxes, extra Liberty files
+define synthesis_rules
+$(BUILD_DIR)/$(1)/stamps/synth: $(3) $(4) $(PROJECT_DIR)/$(SYNTH_SCRIPT) $(6) FORCE
+	$$(call write_stamp,$(2) $(5))
+
+$(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/stamps/synth
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	@echo "synthesis: $(1)"
+	cd $(PROJECT_DIR) && SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_SDC="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	  SYNTH_MACRO_LIBS="$(6)" SYNTH_OUTPUT=$$@ SYNTH_REPORTS=$(BUILD_DIR)/$(1)/reports \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $(SYNTH_CMD) > $(BUILD_DIR)/$(1)/reports/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/reports/synth.log; exit 1; }
+	@grep -E "FLOW-040|^synthesis:" $(BUILD_DIR)/$(1)/reports/synth.log
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD_DIR)/$(1)/synth.v
+endef
+
+# Layout of one level
+# Arguments: level, SDC files, floorplan hook scripts, extra make words, top module, views of blocks,
+# further words for the floorplan check
+define layout_rules
+$(1)_RESULTS = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+$(1)_ORFS = cd $(BUILD_DIR)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) FLOW_VARIANT=base \
+  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) FLOW_SDC=$(BUILD_DIR)/$(1)/layout.sdc OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(4)
+
+$(BUILD_DIR)/$(1)/layout.sdc: $(2)
+	@mkdir -p $$(dir $$@)
+	cat $(2) > $$@
+
+$(BUILD_DIR)/$(1)/stamps/floorplan: $(BUILD_DIR)/$(1)/synth.v $(BUILD_DIR)/$(1)/layout.sdc \
+  $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/$(1)/floorplan.mk $(3) FORCE
+	$$(call write_stamp,$(4))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/$(1)/stamps/floorplan
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD_DIR)/$(1)/synth.v $$(dir $$@)1_2_yosys.v
+	cp $(BUILD_DIR)/$(1)/layout.sdc $$(dir $$@)1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth do-floorplan
+
+$(BUILD_DIR)/$(1)/stamps/place: $$($(1)_RESULTS)/2_floorplan.odb $(PROJECT_DIR)/flow/$(1)/place.mk \
+  $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl FORCE
+	$$(call write_stamp)
+
+$$($(1)_RESULTS)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place
+	$$($(1)_ORFS) do-place
+
+$(BUILD_DIR)/$(1)/stamps/cts: $$($(1)_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/$(1)/cts.mk \
+  $(PROJECT_DIR)/flow/scripts/post_cts.tcl FORCE
+	$$(call write_stamp)
+
+$$($(1)_RESULTS)/4_cts.odb: $(BUILD_DIR)/$(1)/stamps/cts
+	$$($(1)_ORFS) do-cts
+
+$(BUILD_DIR)/$(1)/stamps/route: $$($(1)_RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/$(1)/route.mk FORCE
+	$$(call write_stamp)
+
+$$($(1)_RESULTS)/5_route.odb: $(BUILD_DIR)/$(1)/stamps/route
+	$$($(1)_ORFS) do-route
+
+$(BUILD_DIR)/$(1)/stamps/final: $$($(1)_RESULTS)/5_route.odb FORCE
+	$$(call write_stamp)
+
+$$($(1)_RESULTS)/6_final.odb: $(BUILD_DIR)/$(1)/stamps/final
+	$$($(1)_ORFS) do-finish do-gds
+
+# Views, one corner a session
+# With several corners loaded, every view would get the slow clock-to-output.
+$$($(1)_RESULTS)/$(5).lef: $$($(1)_RESULTS)/$$(VIEW_STAGE).odb $(PROJECT_DIR)/flow/scripts/views.tcl
+	for corner in slow typ fast; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+	    CORNERS=$$$$corner VIEW_STAGE=$$(VIEW_STAGE) > /dev/null || exit 1; \
+	done
+
+# Floorplan and scan check of the placed design
+$(BUILD_DIR)/$(1)/3_place.def: $$($(1)_RESULTS)/3_place.odb
+	DEF_SOURCE=$$< DEF_TARGET=$$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_def.tcl > $(BUILD_DIR)/$(1)/write_def.log 2>&1
+
+check-floorplan-$(1): $(BUILD_DIR)/$(1)/3_place.def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) --def $$< --lef $(CHECK_LEFS) $(6) \
+	  --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk $(1)/floorplan.mk $(1)/place.mk) $(7)
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) check-floorplan-$(1)
+views-$(1): $$($(1)_RESULTS)/$(5).lef
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+place-$(1): $$($(1)_RESULTS)/3_place.odb
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $$($(1)_RESULTS)/6_final.odb
+endef
+
+# Slice
+SLICE_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,slice/floorplan.tcl slice/macros.tcl slice/pdn.tcl scripts/scan_swap.tcl)
+$(eval $(call synthesis_rules,slice,csitx_slice,$(SLICE_FILES),$(SLICE_SDC),,))
+$(eval $(call layout_rules,slice,$(SLICE_SDC),$(SLICE_HOOKS),$(SLICE_FLOW_ARGS),csitx_slice))
+
+# Top
+# The slice is a black box for synthesis, timed by its slow view, and a hardened block for layout.
+CSITX_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,csitx/floorplan.tcl csitx/macros.tcl csitx/pdn.tcl csitx/bumps.tcl csitx/final.tcl scripts/scan_swap.tcl)
+SLICE_VIEWS = $(slice_RESULTS)
+$(eval $(call synthesis_rules,csitx,csitx,$(CSITX_FILES),$(CSITX_SDC),csitx_slice,$(SLICE_VIEWS)/csitx_slice_slow.lib))
+$(eval $(call layout_rules,csitx,$(CSITX_SDC),$(CSITX_HOOKS) $(SLICE_VIEWS)/csitx_slice.lef,$(CSITX_FLOW_ARGS),csitx,$(SLICE_VIEWS)/csitx_slice.lef,--signoff $(PROJECT_DIR)/signoff/csitx.toml))
+
+# Both levels
+.PHONY: layout
+layout: final-slice views-slice final-csitx
+
+# Floorplan check on its own cases
+# The good case must pass and the bad one must fail with the misses it was made with.
+FLOORPLAN_CASES = $(PROJECT_DIR)/tests/cases/floorplan
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --def $(FLOORPLAN_CASES)/slice_good.def \
+	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)
+	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --def $(FLOORPLAN_CASES)/slice_bad.def \
+	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)

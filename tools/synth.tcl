@@ -65,7 +65,8 @@ if {[llength $gates]} { set_dont_touch $gates }
 puts "synthesis: [llength $gates] clock gates kept"
 
 # Synthesize
-synthesize -effort [setting SYNTH_EFFORT medium]
+# The inner stages guide eqcheck and leave the netlist as it is.
+synthesize -effort [setting SYNTH_EFFORT medium] -stages [setting SYNTH_STAGES [file dirname $output]/stages]
 report_results
 report_results > $reports/synth_results.txt
 report_estimate > $reports/synth_estimate.txt

@@ -2,12 +2,14 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/tools/equiv.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: all cases model-test function-slice function-csitx ci signoff clean
+.PHONY: all cases model-test function-slice function-csitx ci check-placed-slice test-check-placed equiv-slice \
+  early-slice early-csitx signoff clean
 
 all: layout
 
@@ -26,7 +28,80 @@ function-csitx:
 	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench --out $(CI_DIR)/csitx-function
 
 # Continuous integration
-ci: model-test function-csitx function-slice
+# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them.
+CI_WORK = $(CI_DIR)/work
+CI_STAGES = model-test function-slice function-csitx synth-slice floorplan-slice place-slice check-placed-slice \
+  test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
+	for stage in $(CI_STAGES); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$stage started, log in $(CI_DIR)/logs/$$stage.log"; \
+	  if $(MAKE) --no-print-directory BUILD_DIR=$(CI_WORK) CI_DIR=$(CI_DIR) THREADS=$(THREADS) $$stage \
+	    > $(CI_DIR)/logs/$$stage.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; tail -30 $(CI_DIR)/logs/$$stage.log; \
+	  fi; \
+	  line=$$(printf "%-24s %-7s %5d s" $$stage $$result $$(($$(date +%s) - start))); \
+	  echo "ci: $$line"; \
+	  summary="$$summary$$line\n"; \
+	done; \
+	printf "\nci: stages\n$$summary"; \
+	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Views the placed checks read
+# Slow corner of every threshold flavour, and the SRAM.
+CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Constraints, macros and supplies of the placed slice
+# The SDC is read in both sign-off modes and in the flow's own.
+CHECK_MODES = func shift layout
+check_placed = CHECK_DB=$(1) CHECK_SDC="$(2)" CHECK_LIBS="$(CHECK_LIBS)" CHECK_MODES="$(CHECK_MODES)" \
+  $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/check_placed.tcl
+check-placed-slice: $(slice_RESULTS)/3_place.odb
+	$(call check_placed,$<,$(SLICE_SDC))
+
+# Placed check on its own faults
+# Each case must fail, and for the reason it was made with.
+PLACED_CASES = $(PROJECT_DIR)/tests/cases/check_placed
+PLACED_FAULTS = $(BUILD_DIR)/slice/check_placed
+expect_fault = echo "fault case $(1)"; \
+  if $(call check_placed,$(2),$(3)) > $(PLACED_FAULTS)/$(1).log 2>&1; then echo "$(1) passed the check"; exit 1; fi; \
+  grep "FAIL.*$(4)" $(PLACED_FAULTS)/$(1).log || { echo "$(1) failed for another reason"; exit 1; }
+test-check-placed: $(slice_RESULTS)/3_place.odb
+	CASE_SOURCE=$< CASE_FOLDER=$(PLACED_FAULTS) $(PNR_CMD) $(PLACED_CASES)/make_cases.tcl
+	@$(call expect_fault,no_match,$<,$(SLICE_SDC) $(PLACED_CASES)/no_match.sdc,matches nothing)
+	@$(call expect_fault,unconstrained,$<,$(SLICE_SDC) $(PLACED_CASES)/unconstrained.sdc,check_setup finds gaps)
+	@$(call expect_fault,macro_off_track,$(PLACED_FAULTS)/macro_off_track.odb,$(SLICE_SDC),off their tracks)
+	@$(call expect_fault,macro_overlap,$(PLACED_FAULTS)/macro_overlap.odb,$(SLICE_SDC),overlap)
+	@$(call expect_fault,macro_outside,$(PLACED_FAULTS)/macro_outside.odb,$(SLICE_SDC),u_linebuf0.u_macro .* outside the core)
+	@$(call expect_fault,macro_unplaced,$(PLACED_FAULTS)/macro_unplaced.odb,$(SLICE_SDC),is not placed)
+	@$(call expect_fault,supply_open,$(PLACED_FAULTS)/supply_open.odb,$(SLICE_SDC),not on a net)
+
+# Netlist of the placed slice
+$(BUILD_DIR)/slice/3_place.v: $(slice_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/scripts/write_netlist.tcl
+	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_netlist.tcl > $(BUILD_DIR)/slice/write_netlist.log 2>&1
+
+# Equivalence of the placed slice with its RTL
+# Scan is compared in functional mode: scan_en is held at 0 and the chain outputs are left out.
+equiv-slice: $(BUILD_DIR)/slice/3_place.v $(BUILD_DIR)/slice/synth.v
+	$(call equiv_check,$(BUILD_DIR)/slice/equiv,csitx_slice,$<,$(BUILD_DIR)/slice/stages,clk_core,scan_en=0,scan_out,$(CHECK_LIBS),$(SLICE_FILES))
+
+# Top with the slice as a black box
+# CI does not lay out the slice to its views, so the top is synthesized without them.
+$(eval $(call synthesis_rules,csitx-box,csitx,$(CSITX_FILES),$(CSITX_SDC),csitx_slice,))
+
+# Early sign-off of both levels
+early-slice: $(BUILD_DIR)/slice/3_place.def
+	$(SIGNOFF) run signoff/slice.toml --early $< --out $(CI_DIR)/slice-early -j $(THREADS)
+
+early-csitx: $(BUILD_DIR)/csitx-box/synth.v
+	$(SIGNOFF) run signoff/csitx.toml --early $< --out $(CI_DIR)/csitx-early -j $(THREADS)
 
 # Full rebuild and sign-off of both levels
 signoff: layout
@@ -34,4 +109,4 @@ signoff: layout
 	$(SIGNOFF) run signoff/csitx.toml
 
 clean:
-	rm -rf $(BUILD_DIR)/slice $(BUILD_DIR)/csitx $(CI_DIR)
+	rm -rf $(BUILD_DIR)/slice $(BUILD_DIR)/csitx $(BUILD_DIR)/csitx-box $(CI_DIR)

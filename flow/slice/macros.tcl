@@ -33,9 +33,12 @@ foreach wrapper {u_linebuf0 u_linebuf1 u_linebuf2} {
 
 # Put the FIFO beside the spine-facing edge
 # It sits at the north end next to the seg_ pins, far enough in that the rows beside it keep their taps.
+# It starts one M4 pitch lower, because place_macro moves it up onto the pin tracks, which would put its top 24 nm
+# beyond the core.
 set fifo [find_sram u_fifo]
 set height [expr {[[$fifo getMaster] getHeight] / double($dbu)}]
-place_macro -macro_name [$fifo getName] -location [list [expr {$left + $::env(SLICE_FIFO_INSET)}] [expr {$top - $height}]] -orientation R0
+set pitch 0.048
+place_macro -macro_name [$fifo getName] -location [list [expr {$left + $::env(SLICE_FIFO_INSET)}] [expr {$top - $height - $pitch}]] -orientation R0
 
 # Keep routing channels on the pin sides
 # A soft blockage in front of each macro's pins keeps global placement out, while taps and repair buffers may stay.

@@ -44,21 +44,36 @@
       "rtl/spine_regs.sv",
       "rtl/spine_restart.sv",
       "rtl/csitx.sv",
-      "tb/models/fakeram_256x64.sv",
       "tb/csitx_tb_pkg.sv",
       "tb/csitx_decoder.sv",
-      "tb/csitx_tb.sv",
-      "tb/packet_checker.sv",
-      "tb/phy_model.sv",
-      "tb/pixel_driver.sv",
       "tb/pixel_source.sv",
-      "tb/reg_driver.sv"
+      "tb/pixel_driver.sv",
+      "tb/reg_driver.sv",
+      "tb/phy_model.sv",
+      "tb/packet_checker.sv",
+      "tb/csitx_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=lossless",
+      "+test=lossy",
+      "+test=rate",
+      "+test=edges",
+      "+test=frames",
+      "+test=burst",
+      "+test=stall",
+      "+test=reset_core",
+      "+test=reset_ppi",
+      "+test=reset_reg",
+      "+test=regs"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 8
   },
   "spec": "doc/plan.rst",
   "model": "model/csitx_model.py",

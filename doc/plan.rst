@@ -275,7 +275,7 @@ When all four slices hold a line report, the merge takes the four reports at onc
 
 The settings in the descriptor are those the frame started with. The merge keeps them for each frame in flight, and ``pix_ready`` stays low while two accepted frames are not finished in the merge, so that the table of settings never overflows. A frame is finished at its frame-end line, when a later frame's report arrives, or 63 idle merge cycles after its input ended, which covers a frame whose last lines were dropped.
 
-The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. When the last line of a frame is dropped, its Frame End follows only when the next frame's first report arrives. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1, wraps from 65,535 to 1. It restarts at 1 after a core reset and continues across a restart that the PPI side asked for.
+The merge opens a frame with Frame Start when a report arrives and no frame is open, or when the report's frame count differs from the open frame's, after closing that frame with Frame End. It sends Frame End after the line whose report has the frame-end flag. A frame whose lines were all dropped therefore sends nothing. When the last lines of a frame are dropped, its Frame End follows once the frame's input has ended and the merge has had no report for 63 cycles, or earlier if the next frame's first report arrives. The Frame Start and Frame End data field is the frame number, which counts frames opened by the merge from 1, wraps from 65,535 to 1. It restarts at 1 after a core reset and continues across a restart that the PPI side asked for.
 
 Packets
 -------

@@ -57,9 +57,9 @@ module slice_fifo (
     end
   end
 
-  a_requests_bounded: assert property (@(posedge clk) disable iff (!rst_n) requests <= 3'd4);
-  a_read_written: assert property (@(posedge clk) disable iff (!rst_n) !read || (level != 9'd0));
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !s7_write || (level != 9'd256));
+  a_requests_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) requests <= 3'd4);
+  a_read_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read || (level != 9'd0));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !s7_write || (level != 9'd256));
 
   // Flag fewer than six free words
   assign nearly_full = (level > 9'(256 - FREE_MINIMUM));

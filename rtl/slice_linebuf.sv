@@ -117,7 +117,7 @@ module slice_linebuf (
     assign bank_address[bank] = bank_write[bank] ? write_address : read_address;
 
     // Check that the read ahead and the write behind never meet in one SRAM
-    a_one_access: assert property (@(posedge clk) disable iff (!rst_n) !(bank_read[bank] && bank_write[bank]));
+    a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_read[bank] && bank_write[bank]));
   end
 
   // Unpack b, c and d from the row above

@@ -120,6 +120,6 @@ module slice_packer (
 
   assign s7_word = buffer[95:32];
 
-  a_placed_fits: assert property (@(posedge clk) disable iff (!rst_n) !s6_valid || (placed_wide[107:96] == 12'd0));
+  a_placed_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !s6_valid || (placed_wide[107:96] == 12'd0));
 
 endmodule

@@ -114,7 +114,7 @@ module slice_quant #(
     pending_apply <= candidate_apply;
   end
 
-  a_update_consumed: assert property (@(posedge clk) disable iff (!rst_n) !update_valid || (!pending_valid || (s0_valid && s0_frame_start)));
+  a_update_consumed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !update_valid || (!pending_valid || (s0_valid && s0_frame_start)));
 
   // Stage registers
   always_ff @(posedge clk) begin

@@ -147,8 +147,8 @@ module slice_report (
     end
   end
 
-  a_push_room: assert property (@(posedge clk) disable iff (!rst_n) !push || (!entry_valid[DEPTH - 1] || pop));
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop_request || entry_valid[0]);
+  a_push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (!entry_valid[DEPTH - 1] || pop));
+  a_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop_request || entry_valid[0]);
 
   // Shift the queue towards the head
   always_ff @(posedge clk) begin

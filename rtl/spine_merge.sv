@@ -122,6 +122,7 @@ module spine_merge (
   logic [1:0]      ended_count;
   logic            input_open;
   logic [5:0]      quiet;
+  logic            close_quiet;
 
   logic            fire;
   logic [1:0]      word_tag;
@@ -263,6 +264,10 @@ module spine_merge (
     end
   end
 
+  // Close a frame whose last lines were dropped
+  // Its input has ended and the merge has been idle long enough that no report of it can still come.
+  assign close_quiet = open && quiet == QUIET && !(input_open && open_frame == accepted_count);
+
   // Step through a line
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -272,6 +277,8 @@ module spine_merge (
         WAIT: begin
           if (capture) begin
             state <= LOAD;
+          end else if (close_quiet) begin
+            state <= CLOSE_END;
           end
         end
         LOAD: begin
@@ -528,7 +535,7 @@ module spine_merge (
   end
 
   // Check that the four reports describe one line
-  assert property (@(posedge clk_core) disable iff (!rst_n)
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     capture |-> report_line[1] == report_line[0] && report_line[2] == report_line[0]
                 && report_line[3] == report_line[0] && report_frame[1] == report_frame[0]
                 && report_frame[2] == report_frame[0] && report_frame[3] == report_frame[0]

@@ -394,7 +394,7 @@ module spine_packetizer (
   assign flushed = state == IDLE && !frame_open && queue_count == '0 && !ppi_request_hs;
 
   // Check that a burst never runs dry
-  assert property (@(posedge clk_ppi) disable iff (!ppi_rst_n)
+  assert property (@(posedge clk_ppi) disable iff (ppi_rst_n !== 1'b1)
     taken && !output_last |-> queue_count != '0);
 
 endmodule

@@ -101,7 +101,7 @@ module spine_rate (
   // Bound the loop latency
   // An update other than the frame start answers a sum that the slice sent at most eight cycles earlier.
   property update_in_time;
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     rc_step_valid && !$past(frame_start) |->
       ($past(rc_valid, 1) && $past(rc_tag, 1) + STEP_OFFSET == rc_apply) ||
       ($past(rc_valid, 2) && $past(rc_tag, 2) + STEP_OFFSET == rc_apply) ||

@@ -3,13 +3,14 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tools/equiv.mk
+include $(PROJECT_DIR)/tools/sim.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: all cases model-test function-slice function-csitx ci check-placed-slice test-check-placed equiv-slice \
-  early-slice early-csitx signoff clean
+  early-slice early-csitx scan-shift-slice scan-shift-csitx test-scan-shift four-state test-four-state signoff clean
 
 all: layout
 
@@ -22,10 +23,10 @@ model-test:
 
 # Testbench on the RTL, at each level
 function-slice:
-	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench --out $(CI_DIR)/slice-function
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/slice-function
 
 function-csitx:
-	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench --out $(CI_DIR)/csitx-function
+	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/csitx-function
 
 # Continuous integration
 # Every stage runs in a build folder of its own, even after a failure, and the closing line counts them.
@@ -102,6 +103,59 @@ early-slice: $(BUILD_DIR)/slice/3_place.def
 
 early-csitx: $(BUILD_DIR)/csitx-box/synth.v
 	$(SIGNOFF) run signoff/csitx.toml --early $< --out $(CI_DIR)/csitx-early -j $(THREADS)
+
+# Scan shift through every chain of the final netlists
+# The chains are traced in the netlist, and one pattern is shifted through all of them at once.
+VERIF_DIR = $(BUILD_DIR)/verif
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(GATE_SIM_RUN)" --platform $(PLATFORM_DIR)
+scan-shift-slice:
+	$(SCAN_SHIFT) --level slice --netlist $(slice_RESULTS)/6_final.v --folder $(VERIF_DIR)/scan_slice
+
+scan-shift-csitx:
+	$(SCAN_SHIFT) --level csitx --netlist $(csitx_RESULTS)/6_final.v $(slice_RESULTS)/6_final.v \
+	  --folder $(VERIF_DIR)/scan_csitx
+
+# Scan shift check on broken chains
+# One copy of the slice netlist leaves a flop off a chain, the other holds a flop's scan enable low.
+SCAN_CASES = $(VERIF_DIR)/scan_cases
+expect_scan_miss = echo "broken chain $(1)"; \
+  if $(SCAN_SHIFT) --level slice --netlist $(SCAN_CASES)/$(1).v --folder $(SCAN_CASES)/$(1) > $(SCAN_CASES)/$(1).log 2>&1; \
+  then echo "$(1) passed the scan shift check"; exit 1; fi; \
+  grep "$(2)" $(SCAN_CASES)/$(1).log || { echo "$(1) failed for another reason"; exit 1; }
+test-scan-shift:
+	$(PYTHON) tests/cases/scan_shift/make_cases.py --netlist $(slice_RESULTS)/6_final.v --folder $(SCAN_CASES)
+	@$(call expect_scan_miss,si_moved,scan flops on no chain)
+	@$(call expect_scan_miss,se_low,chain  1 .*MISS)
+
+# Four-state reset run of the RTL and of both netlists
+FOUR_STATE = $(PYTHON) scripts/four_state.py --simulator "$(GATE_SIM_RUN)" --platform $(PLATFORM_DIR)
+FOUR_STATE_RUNS ?= rtl slice csitx
+four-state:
+	$(FOUR_STATE) --runs $(FOUR_STATE_RUNS) --slice-netlist $(slice_RESULTS)/6_final.v \
+	  --csitx-netlist $(csitx_RESULTS)/6_final.v --folder $(VERIF_DIR)/four_state
+
+# Four-state run on an RTL copy whose reg_ack has no reset
+FOUR_STATE_CASES = $(VERIF_DIR)/four_state_cases
+test-four-state:
+	$(PYTHON) tests/cases/four_state/make_cases.py --folder $(FOUR_STATE_CASES)
+	@if $(FOUR_STATE) --runs rtl --replace rtl/spine_regs.sv=$(FOUR_STATE_CASES)/spine_regs.sv \
+	  --folder $(FOUR_STATE_CASES) > $(FOUR_STATE_CASES)/four_state.log 2>&1; \
+	then echo "the copy without reset passed the four-state run"; exit 1; fi; \
+	grep "reg_ack is x" $(FOUR_STATE_CASES)/four_state.log || { echo "the copy failed for another reason"; exit 1; }
+
+# Layout pictures for the documents
+# They are drawn by the OpenROAD viewer from each level's final DEF, and committed.
+define picture_rule
+doc/images/$(1).png: $$($(1)_RESULTS)/6_final.def $(PROJECT_DIR)/flow/scripts/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$(2)" \
+	  PICTURE_RESOLUTION=$(3) $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
+endef
+$(eval $(call picture_rule,slice,,0.25))
+$(eval $(call picture_rule,csitx,$(slice_RESULTS)/csitx_slice.lef,0.5))
+
+.PHONY: pictures
+pictures: doc/images/slice.png doc/images/csitx.png
 
 # Full rebuild and sign-off of both levels
 signoff: layout

@@ -25,8 +25,12 @@ export SLICE_HEIGHT ?= 146.88
 # The layout mode of the SDC leaves scan_en free, so shift paths are repaired for hold.
 export SDC_MODE = layout
 
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
 # Margins
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 5 ps.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

@@ -75,7 +75,8 @@ $(BUILD_DIR)/$(1)/layout.sdc: $(2)
 	cat $(2) > $$@
 
 $(BUILD_DIR)/$(1)/stamps/floorplan: $(BUILD_DIR)/$(1)/synth.v $(BUILD_DIR)/$(1)/layout.sdc \
-  $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/$(1)/config.mk $(PROJECT_DIR)/flow/$(1)/floorplan.mk $(3) FORCE
+  $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/scripts/set_rc.tcl $(PROJECT_DIR)/flow/$(1)/config.mk \
+  $(PROJECT_DIR)/flow/$(1)/floorplan.mk $(3) FORCE
 	$$(call write_stamp,$(4))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/$(1)/stamps/floorplan
@@ -92,7 +93,7 @@ $$($(1)_RESULTS)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place
 	$$($(1)_ORFS) do-place
 
 $(BUILD_DIR)/$(1)/stamps/cts: $$($(1)_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/$(1)/cts.mk \
-  $(PROJECT_DIR)/flow/scripts/post_cts.tcl FORCE
+  $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) FORCE
 	$$(call write_stamp)
 
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD_DIR)/$(1)/stamps/cts
@@ -160,3 +161,45 @@ test-check-floorplan:
 	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)
 	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --def $(FLOORPLAN_CASES)/slice_bad.def \
 	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)
+
+# Flat timing across both levels
+# Both routed netlists are linked, each slice instance reads the slice's parasitics under its path, and every
+# mode and corner runs in a session of its own. A limit given on make's command line replaces its default.
+FLAT_DIR = $(BUILD_DIR)/csitx/flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_SETUP_PS ?= 0
+FLAT_HOLD_PS ?= 0
+FLAT_INSERTION_PS ?= 600
+FLAT_TOP_INSERTION_PS ?= 300
+FLAT_SKEW_PS ?= 100
+flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+FLAT_LIBS_slow = $(call flat_libs,SS)
+FLAT_LIBS_fast = $(call flat_libs,FF)
+FLAT_SDC_func = $(PROJECT_DIR)/constraints/csitx_func.sdc $(PROJECT_DIR)/constraints/csitx.sdc
+FLAT_SDC_shift = $(PROJECT_DIR)/constraints/csitx_shift.sdc $(PROJECT_DIR)/constraints/csitx.sdc
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; *) libs="";; esac; \
+	    case $$mode in func) sdc="$(FLAT_SDC_func)";; shift) sdc="$(FLAT_SDC_shift)";; *) sdc="";; esac; \
+	    echo "flat timing: $$mode at $$corner, log in $(FLAT_DIR)/$${mode}_$$corner.log"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
+	      FLAT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
+	      FLAT_TOP_NETLIST=$(csitx_RESULTS)/6_final.v FLAT_TOP_SPEF=$(csitx_RESULTS)/6_final.spef \
+	      FLAT_SLICE_NETLIST=$(slice_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(slice_RESULTS)/6_final.spef \
+	      FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" FLAT_SETUP_PS=$(FLAT_SETUP_PS) FLAT_HOLD_PS=$(FLAT_HOLD_PS) \
+	      FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_TOP_INSERTION_PS=$(FLAT_TOP_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
+	      $(PNR_CMD) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
+	    status=$$?; \
+	    grep -E "^flat timing: (pass|FAIL|PASS)|^flat timing: clk_core" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    if [ $$status -ne 0 ]; then failed=$$((failed + 1)); echo "flat timing: $$mode at $$corner exited $$status"; fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0

@@ -1,5 +1,8 @@
 # Timing repair after the clock tree
 
+# Reorder the scan chains by leaf
+source $::env(PROJECT_DIR)/flow/scripts/scan_reorder.tcl
+
 # Read the constraints again
 # Port budgets count from the mean clock arrival at the registers, which is known only once the tree is built.
 set ::clock_tree_built 1

@@ -12,7 +12,15 @@ set ::env(SDC_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Read the parasitics
+# A routed stage has its extracted file, an earlier one is estimated.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Leave the insertion above the slice to the top
 set_clock_latency -source 0 [all_clocks]

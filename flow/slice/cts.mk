@@ -3,4 +3,10 @@
 # Port budgets follow the tree, so the SDC is read again after it and timing is repaired then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# Tree cells
+# Low-Vt buffers and clock gates keep the insertion from the slice pin within 250 ps at the slow corner,
+# where the regular ones took up to 291 ps.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLOCK_GATE = ICGx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl

@@ -1,5 +1,4 @@
 # Slice routing settings
 
-export ROUTING_LAYER_ADJUSTMENT = 0.45
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,0 +1,21 @@
+run,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell area um2,note
+synth_slice_64,slice,synthesis,,,,,,,CONTEXTS 64: 9867 cells; about half the planned 22000
+synth_slice_128,slice,synthesis,0.005,,,,,2155,CONTEXTS 128: 12065 cells and 5365 registers; setup by the synthesis estimate
+synth_csitx,csitx,synthesis,,,,,,,spine 10913 cells with the slices as black boxes
+slice_as_found,slice,final,0.022,0.000,0.013,0,0,,insertion 250 to 291 ps at SS; 2882 hold buffers at the tree and 316 at global route
+slice_s2,slice,cts,0.029,0.000,0.007,,,,chains reordered by leaf and 5 ps hold margin: 307 hold buffers; tree unchanged at 265 to 296 ps
+slice_s1,slice,cts,0.034,0.000,0.007,,,,low-Vt tree buffers: insertion 198 to 237 ps at SS
+slice_s4,slice,cts,0.040,0.000,0.007,,,,skew limit of 20 ps: insertion 30 ps later for the same skew; dropped
+slice_s3,slice,final,0.051,0.000,0.0075,0,0,5604,low-Vt buffers and ICGx4 gates: insertion 171 to 198 ps at SS; 409 hold buffers
+slice_final,slice,final,0.051,0.000,0.010,0,0,5598,make final-slice with the s3 settings on the current netlist: insertion 164 to 195 ps at SS; 455 hold buffers; views from this run
+csitx_base1,csitx,global route,,,,1956,,,GRT-0116 in the upper channel (116% at its mouth)
+csitx_t1,csitx,global route,,,,1776,,,placement density 0.70: still GRT-0116
+csitx_t2,csitx,global route,,,,1426,,,placement density 0.80: still GRT-0116
+csitx_t3,csitx,global route,-0.206,,,1913920,,,inclusive region for the band's units: placement broke; dropped
+csitx_t5,csitx,global route,,,,1956,,,layer adjustment 0: no change; the router sets its own capacity
+csitx_t7,csitx,global route,,,,4540,,,soft blockage over the upper channel: worse; dropped
+csitx_t8,csitx,global route,,,,12496,,,soft blockage over the whole upper channel: worse; dropped
+csitx_t6,csitx,route,,,,1956,0,,global route allowed to end with overflow: detailed routing clean
+csitx_base2,csitx,final,-0.082,-2.098,0.0084,3855,0,46741,flat: 44 ends from u_config_cdc to the four rate controllers miss setup after routing; insertion 322 ps and core skew 43 ps across both levels
+csitx_t9,csitx,final,0.045,0.000,0.0092,3773,0,,setup margin 100 ps at the top: flat func setup +45 ps; insertion 319 ps; core skew 39 ps
+csitx_final,csitx,final,0.045,0.000,0.0096,3185,0,46740,make final-csitx with the 100 ps margin on the current spine RTL: flat passes func and shift at SS and FF; slice pins 139 to 143 ps; every flop and SRAM 289 to 328 ps; core skew 39 ps; 272 hold buffers

@@ -1,0 +1,124 @@
+# Flat timing of the assembled block
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat timing: FAIL, $name is not set"
+    exit 2
+  }
+  return $::env($name)
+}
+
+set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+set slices [setting FLAT_SLICES]
+set failures 0
+puts "flat timing: mode $mode, corner $corner"
+
+# Check that every input exists
+set inputs [concat [setting FLAT_LEFS] [setting FLAT_LIBS] [setting FLAT_SDC] \
+  [list [setting FLAT_TOP_NETLIST] [setting FLAT_SLICE_NETLIST] [setting FLAT_TOP_SPEF] [setting FLAT_SLICE_SPEF]]]
+foreach file $inputs {
+  if {![file readable $file]} {
+    puts "flat timing: FAIL, cannot read $file"
+    exit 2
+  }
+}
+
+# Read the cells and both netlists
+foreach lef [setting FLAT_LEFS] {
+  puts "flat timing: read_lef $lef"
+  read_lef $lef
+}
+foreach lib [setting FLAT_LIBS] {
+  puts "flat timing: read_liberty $lib"
+  read_liberty $lib
+}
+puts "flat timing: read_verilog [setting FLAT_SLICE_NETLIST]"
+read_verilog [setting FLAT_SLICE_NETLIST]
+puts "flat timing: read_verilog [setting FLAT_TOP_NETLIST]"
+read_verilog [setting FLAT_TOP_NETLIST]
+link_design -hier csitx
+
+# Read the parasitics of each level
+# Every slice instance takes the routed slice's own file under its path.
+puts "flat timing: read_spef [setting FLAT_TOP_SPEF]"
+read_spef [setting FLAT_TOP_SPEF]
+foreach slice $slices {
+  puts "flat timing: read_spef -path $slice [setting FLAT_SLICE_SPEF]"
+  read_spef -path $slice [setting FLAT_SLICE_SPEF]
+}
+
+# Count the nets left without parasitics
+report_parasitic_annotation -report_unannotated
+
+# Read the constraints with the tree built
+# Port budgets then count from the mean clock arrival of the flat registers.
+set ::env(SDC_MODE) $mode
+set ::clock_tree_built 1
+foreach sdc [setting FLAT_SDC] {
+  puts "flat timing: read_sdc $sdc (SDC_MODE=$mode)"
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Compare a figure with its limit
+proc judge {name value relation limit} {
+  set value [format %.1f $value]
+  set pass [expr {$relation eq "min" ? $value >= $limit : $value <= $limit}]
+  set word [expr {$relation eq "min" ? "at least" : "at most"}]
+  puts [format "flat timing: %-4s %-44s %8s ps, %s %s ps" [expr {$pass ? "pass" : "FAIL"}] $name $value $word $limit]
+  if {!$pass} { incr ::failures }
+}
+
+# Check setup and hold
+# Setup binds at the slow corner, hold at every corner.
+set setup_limit [setting FLAT_SETUP_PS]
+set hold_limit [setting FLAT_HOLD_PS]
+if {$corner eq "slow"} {
+  judge "worst setup slack ($mode)" [worst_slack -max] min $setup_limit
+  report_tns
+}
+judge "worst hold slack ($mode)" [worst_slack -min] min $hold_limit
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Show the worst paths in full
+if {$corner eq "slow"} { report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 }
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# Collect the core clock's sinks
+# Every flop and SRAM clock pin of the spine and of each slice, at its latest arrival.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk_core]] {
+  set name [get_full_name $pin]
+  set part spine
+  foreach slice $slices {
+    if {[string match "$slice/*" $name]} { set part $slice }
+  }
+  dict lappend sinks $part [list [get_property $pin arrival_max_rise] $name]
+}
+
+# Report each part's insertion
+set all {}
+dict for {part entries} $sinks {
+  set entries [lsort -real -index 0 $entries]
+  set all [concat $all $entries]
+  puts [format "flat timing: clk_core %-8s %5d sinks, insertion %6.1f to %6.1f ps, latest %s" $part \
+    [llength $entries] [lindex $entries 0 0] [lindex $entries end 0] [lindex $entries end 1]]
+}
+set all [lsort -real -index 0 $all]
+
+# Check insertion and core skew across both levels
+set top_limit [setting FLAT_TOP_INSERTION_PS]
+foreach slice $slices {
+  judge "insertion to $slice/clk_core" [get_property [get_pins $slice/clk_core] arrival_max_rise] max $top_limit
+}
+judge "insertion to every flop and SRAM" [lindex $all end 0] max [setting FLAT_INSERTION_PS]
+judge "core skew across both levels" [expr {[lindex $all end 0] - [lindex $all 0 0]}] max [setting FLAT_SKEW_PS]
+report_clock_skew -clock clk_core
+
+if {$failures} {
+  puts "flat timing: FAIL, $failures limit(s) missed in $mode at $corner"
+  exit 1
+}
+puts "flat timing: PASS in $mode at $corner"

@@ -421,7 +421,25 @@ The die is about twice as tall as wide. Slices sit in mirrored pairs on either s
 
 In a slice, the three line-buffer SRAMs stand in a column along the outer edge with their pins facing the logic, and the FIFO SRAM sits beside the spine-facing edge next to the merge port. Every slice pin lies on the spine-facing edge. The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7 and crosses the slices only on M7. The top grid has straps on M7, M8 and M9, and power enters on M9 from a bump array.
 
-The planned slice holds about 2,900 um2 of cells and 2,810 um2 of SRAM, so 53% utilization gives about 10,700 um2, for example 73 x 146 um, and a die of about 156 x 330 um. The outline is fixed at RTL freeze from the measured slice area.
+The outline follows from the measured slice. With 128 contexts, the placed slice holds 5,557 um2 of cells, taps and SRAMs, of which the four SRAMs take 2,809 um2. At 53% utilization the slice core needs 10,485 um2, which at 1:2 gives 72.414 x 144.72 um. The rows keep 1.08 um from each edge, so the slice is 74.574 x 146.88 um. The column of three line-buffer SRAMs (3 x 42.0 um plus two gaps) fits its height.
+
+.. list-table:: Die
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Value
+   * - width
+     - two slices, the 10 um central channel and a 2.16 um margin on each side
+     - 163.468 um
+   * - height
+     - two slices, the 10 um channel between the rows, the 28 um north band and a 2.16 um margin at each end
+     - 336.08 um
+   * - aspect
+     - height over width
+     - 2.06
+
+The north band holds the merge, the packetizer, the register block and the crossings. The spine's core-domain logic for the pixel input and the rate controllers sits in the central channel, next to the slice ports.
 
 Budgets
 -------

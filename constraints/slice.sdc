@@ -12,8 +12,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Insertion above the slice
-# The top's tree reaches the slice clock pin 300 ps after the clk_core pin in every instance.
-set_clock_latency -source 300 [get_clocks clk_core]
+# The top's tree reaches the slice clock pin at most 143 ps after the clk_core pin, the latest of the four
+# instances in flat timing at the slow corner.
+set_clock_latency -source 143 [get_clocks clk_core]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -46,12 +47,39 @@ if {![info exists ::env(SDC_VIEW)] || !$::env(SDC_VIEW)} {
 set_load 10 [all_outputs]
 
 # Spine ports
-# 60% of the period lies outside the slice, counted from the mean clock arrival at its registers.
+# Each group's share of the period outside the slice comes from the one rebudget, made from flat timing of the
+# assembled block (constraints/budget_table.rst), and counts from the mean clock arrival at the slice's registers.
+# No share is below 60%.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set budget [expr {0.6 * $period}]
-set ports [delete_from_list $inputs [get_ports clk_core]]
-set_input_delay {*}$outside -max $budget $ports
-set_input_delay {*}$outside -min 0 $ports
-set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+proc budget {share inputs outputs} {
+  global outside period
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max [expr {$share * $period}] [get_ports $inputs]
+    set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max [expr {$share * $period}] [get_ports $outputs]
+    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+  }
+}
+
+# Pixel inputs
+budget 0.65 {pix_valid pix_frame_start pix_line_start pix_frame_end pix_data[*]} {}
+
+# Rate control
+budget 0.65 {rc_step[*] rc_step_valid rc_apply[*]} {}
+budget 0.60 {} {rc_valid rc_sum[*] rc_tag[*]}
+
+# Segment port
+budget 0.70 {seg_pop} {seg_data[*]}
+budget 0.60 {seg_report_pop} {}
+budget 0.65 {} {seg_data_valid seg_first[*] seg_length[*]}
+budget 0.60 {} {seg_report_valid seg_line[*] seg_frame[*] seg_frame_end seg_step[*]}
+
+# Reset
+budget 0.60 {rst_core_n} {}
+
+# Scan
+budget 0.70 {scan_in[*]} {scan_out[*]}
+budget 0.60 {scan_en scan_mode} {}

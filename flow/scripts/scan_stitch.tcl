@@ -21,15 +21,22 @@ proc clock_port {iterm} {
 }
 
 # Tell a synchronizer's first stage
-# Its data comes straight from a flop of another clock, and a chain must not end on it.
+# Its data comes from a flop of another clock, and a chain must not end on it. The walk back from D passes
+# buffers and inverters, because a flop with only QN reaches the synchronizer through an inverter.
 proc first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set driver [$pin getInst]
-    if {![regexp {^(SDF|DFF|ASYNC)} [[$driver getMaster] getName]]} continue
-    if {[clock_port [$driver findITerm CLK]] ne $clock} { return 1 }
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set driver [$pin getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+        return [expr {[clock_port [$driver findITerm CLK]] ne $clock}]
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} { set next [[$driver findITerm A] getNet] }
+    }
+    set net $next
   }
   return 0
 }

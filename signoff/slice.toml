@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the two chains are stitched after global placement"
+
+# Power window
+# Power is averaged over the workload's frame input alone, from the accepted frame start to the last pixel. The
+# run's reset and register setup before it, and the 2.3 us in which the packets drain after it, leave the slice idle.
+[power]
+from_ns = 600
+to_ns = 37000

@@ -48,7 +48,7 @@ set_load 10 [all_outputs]
 
 # Spine ports
 # Each group's share of the period outside the slice comes from the one rebudget, made from flat timing of the
-# assembled block (constraints/budget_table.rst), and counts from the mean clock arrival at the slice's registers.
+# assembled block (constraints/budget_before.rst and budget_after.rst), and counts from the mean clock arrival at the slice's registers.
 # No share is below 60%.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]

@@ -152,6 +152,83 @@ $(eval $(call layout_rules,csitx,$(CSITX_SDC),$(CSITX_HOOKS) $(SLICE_VIEWS)/csit
 .PHONY: layout
 layout: final-slice views-slice final-csitx
 
+# ECO rounds on the routed database of one level
+# Arguments: level, GDS of the blocks it holds
+# The stock GDS merge reads 6_final.def in its results folder, and its technology file finds the LEFs relative
+# to that folder, so the ECO's DEF is streamed from a folder of its own under that name.
+ECO_ROUNDS ?= 3
+define eco_rules
+$(1)_ECO = $(BUILD_DIR)/$(1)/eco
+
+$$($(1)_ECO)/7_eco.odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.spef $(PROJECT_DIR)/flow/scripts/eco.tcl
+	@mkdir -p $$($(1)_ECO)
+	@echo "eco: $(1), log in $$($(1)_ECO)/7_eco.log"
+	@begin=$$$$(date +%s); \
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  LOG_DIR=$$($(1)_ECO) REPORTS_DIR=$$($(1)_ECO) OBJECTS_DIR=$$($(1)_ECO)/objects \
+	  ECO_DIR=$$($(1)_ECO) ECO_DB=$$($(1)_RESULTS)/6_final.odb ECO_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
+	  || { tail -30 $$($(1)_ECO)/7_eco.log; exit 1; }; \
+	grep "^eco:" $$($(1)_ECO)/7_eco.log; \
+	echo "eco: $(1) took $$$$(($$$$(date +%s) - begin)) s"
+
+$$($(1)_ECO)/7_eco.gds: $$($(1)_ECO)/7_eco.odb $(2)
+	rm -rf $$($(1)_ECO)/gds
+	mkdir -p $$($(1)_ECO)/gds
+	cp $$($(1)_ECO)/7_eco.def $$($(1)_ECO)/gds/6_final.def
+	$$($(1)_ORFS) RESULTS_DIR=$$($(1)_ECO)/gds OBJECTS_DIR=$$($(1)_ECO)/gds LOG_DIR=$$($(1)_ECO)/gds \
+	  $(if $(2),ADDITIONAL_GDS="$(2)") do-klayout_tech do-klayout do-gds-merged > $$($(1)_ECO)/merge.log 2>&1 \
+	  || { tail -20 $$($(1)_ECO)/merge.log; exit 1; }
+	cp $$($(1)_ECO)/gds/6_1_merged.gds $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $$($(1)_ECO)/7_eco.gds
+endef
+
+$(eval $(call eco_rules,slice,))
+$(eval $(call eco_rules,csitx,$(slice_ECO)/7_eco.gds))
+
+# Abstract of the top
+$(csitx_ECO)/csitx.lef: $(csitx_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write_lef.tcl
+	LEF_SOURCE=$< LEF_TARGET=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_lef.tcl > $(csitx_ECO)/write_lef.log 2>&1
+
+# Hand-off views of both levels
+# Each level's folder is written anew with a manifest, and nothing is written if a view is missing. The
+# slice keeps its one partition SDC, and each mode of the top gets its clocks and its ports in one file.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(slice_RESULTS)/csitx_slice.lef
+	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/slice \
+	  csitx_slice.gds=$(slice_ECO)/7_eco.gds csitx_slice.lef=$(slice_RESULTS)/csitx_slice.lef \
+	  csitx_slice_slow.lib=$(slice_RESULTS)/csitx_slice_slow.lib csitx_slice_typ.lib=$(slice_RESULTS)/csitx_slice_typ.lib \
+	  csitx_slice_fast.lib=$(slice_RESULTS)/csitx_slice_fast.lib csitx_slice.v=$(slice_ECO)/7_eco.v \
+	  csitx_slice.spef=$(slice_ECO)/7_eco.spef csitx_slice.sdc=$(SLICE_SDC)
+	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/csitx \
+	  csitx.gds=$(csitx_ECO)/7_eco.gds csitx.lef=$(csitx_ECO)/csitx.lef csitx.v=$(csitx_ECO)/7_eco.v \
+	  csitx.spef=$(csitx_ECO)/7_eco.spef \
+	  csitx_func.sdc=$(PROJECT_DIR)/constraints/csitx_func.sdc,$(PROJECT_DIR)/constraints/csitx.sdc \
+	  csitx_shift.sdc=$(PROJECT_DIR)/constraints/csitx_shift.sdc,$(PROJECT_DIR)/constraints/csitx.sdc
+
+# Targets that sign-off does not measure
+# They are read from the layouts after the ECO rounds, which are the ones handed off.
+TARGET_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(slice_RESULTS)/csitx_slice.lef
+check_targets = python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(slice_ECO)/7_eco.def \
+  --slice-netlist $(slice_ECO)/7_eco.v --top-def $(1) --top-netlist $(csitx_ECO)/7_eco.v --lef $(TARGET_LEFS) \
+  --slice-limits $(PROJECT_DIR)/signoff/slice.limits.toml --top-limits $(PROJECT_DIR)/signoff/csitx.limits.toml
+.PHONY: check-targets test-check-targets
+check-targets: $(slice_ECO)/7_eco.odb $(csitx_ECO)/7_eco.odb
+	$(call check_targets,$(csitx_ECO)/7_eco.def)
+
+# Targets check on a widened channel
+# The case must fail, and on the channel it widened.
+TARGET_CASES = $(BUILD_DIR)/csitx/check_targets
+test-check-targets: $(slice_ECO)/7_eco.odb $(csitx_ECO)/7_eco.odb
+	python3 $(PROJECT_DIR)/tests/cases/check_targets/make_cases.py --def $(csitx_ECO)/7_eco.def --folder $(TARGET_CASES)
+	@if $(call check_targets,$(TARGET_CASES)/slice_moved.def) > $(TARGET_CASES)/slice_moved.log 2>&1; \
+	then echo "slice_moved passed the targets check"; exit 1; fi
+	@grep "FAIL  row channel, left column" $(TARGET_CASES)/slice_moved.log || { echo "slice_moved failed for another reason"; exit 1; }
+	@grep -c "^check_targets: FAIL" $(TARGET_CASES)/slice_moved.log | grep -qx 1 || { echo "slice_moved missed more than one target"; exit 1; }
+
 # Floorplan check on its own cases
 # The good case must pass and the bad one must fail with the misses it was made with.
 FLOORPLAN_CASES = $(PROJECT_DIR)/tests/cases/floorplan
@@ -203,3 +280,24 @@ flat-timing:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# Slice port budgets against flat timing
+# The script times the assembled block flat and the slice alone, a session for each mode and corner, writes the
+# table and proposes one split of the period for each port group. BUDGET_STAGE=after titles the table taken once
+# that split is applied.
+BUDGET_DIR = $(BUILD_DIR)/csitx/budget
+BUDGET_RUN ?= csitx_final
+BUDGET_STAGE ?= before
+BUDGET_TABLE ?= $(PROJECT_DIR)/constraints/budget_$(BUDGET_STAGE).rst
+
+.PHONY: budget-table
+budget-table:
+	@mkdir -p $(BUDGET_DIR)
+	BUDGET_DIR=$(BUDGET_DIR) BUDGET_PNR_CMD="$(PNR_CMD)" BUDGET_RUN=$(BUDGET_RUN) BUDGET_STAGE=$(BUDGET_STAGE) \
+	  BUDGET_TABLE=$(BUDGET_TABLE) BUDGET_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
+	  BUDGET_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
+	  BUDGET_LIBS_slow="$(FLAT_LIBS_slow)" BUDGET_LIBS_fast="$(FLAT_LIBS_fast)" \
+	  BUDGET_TOP_SDC_func="$(FLAT_SDC_func)" BUDGET_TOP_SDC_shift="$(FLAT_SDC_shift)" BUDGET_SLICE_SDC=$(SLICE_SDC) \
+	  BUDGET_TOP_NETLIST=$(csitx_RESULTS)/6_final.v BUDGET_TOP_SPEF=$(csitx_RESULTS)/6_final.spef \
+	  BUDGET_SLICE_NETLIST=$(slice_RESULTS)/6_final.v BUDGET_SLICE_SPEF=$(slice_RESULTS)/6_final.spef \
+	  $(PNR_CMD) $(PROJECT_DIR)/scripts/budget_table.tcl

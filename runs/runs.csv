@@ -19,3 +19,7 @@ csitx_t6,csitx,route,,,,1956,0,,global route allowed to end with overflow: detai
 csitx_base2,csitx,final,-0.082,-2.098,0.0084,3855,0,46741,flat: 44 ends from u_config_cdc to the four rate controllers miss setup after routing; insertion 322 ps and core skew 43 ps across both levels
 csitx_t9,csitx,final,0.045,0.000,0.0092,3773,0,,setup margin 100 ps at the top: flat func setup +45 ps; insertion 319 ps; core skew 39 ps
 csitx_final,csitx,final,0.045,0.000,0.0096,3185,0,46740,make final-csitx with the 100 ps margin on the current spine RTL: flat passes func and shift at SS and FF; slice pins 139 to 143 ps; every flop and SRAM 289 to 328 ps; core skew 39 ps; 272 hold buffers
+slice_rebudget,slice,final,0.063,0.000,0.009,0,0,,after the one rebudget (143 ps latency, 60 to 70% port budgets): flat setup +62.9 ps; 326 + 130 hold buffers
+csitx_rebudget,csitx,final,0.063,0.000,0.009,,0,,after the rebudget and the chain-end fix: flat insertion 328.8 ps, core skew 46.2 ps
+eco_1_slice,slice,eco,0.063,0.000,0.009,,0,,nothing to repair
+eco_1_csitx,csitx,eco,0.199,0.000,0.0116,,0,,17 slew violations cleared: 38 buffers, 25 resized, 67 nets rerouted

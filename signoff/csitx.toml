@@ -3,10 +3,12 @@ include = "signoff/csitx.limits.toml"
 name = "csitx"
 design = "designs/csitx.json"
 
+# Layout after the ECO round
+# The ECO stage runs on every routed top, and writes the database that is handed off.
 [files]
 synth = "build/csitx/synth.v"
-def = "build/csitx/results/asap7/csitx/base/6_final.def"
-gds = "build/csitx/results/asap7/csitx/base/6_final.gds"
+def = "build/csitx/eco/7_eco.def"
+gds = "build/csitx/eco/7_eco.gds"
 
 # Modes
 [[mode]]

@@ -23,10 +23,10 @@ model-test:
 
 # Testbench on the RTL, at each level
 function-slice:
-	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/slice-function
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/slice-function
 
 function-csitx:
-	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/csitx-function
+	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-function
 
 # Continuous integration
 # Every stage runs in a build folder of its own, even after a failure, and the closing line counts them.
@@ -158,9 +158,31 @@ $(eval $(call picture_rule,csitx,$(slice_RESULTS)/csitx_slice.lef,0.5))
 pictures: doc/images/slice.png doc/images/csitx.png
 
 # Full rebuild and sign-off of both levels
-signoff: layout
-	$(SIGNOFF) run signoff/slice.toml
-	$(SIGNOFF) run signoff/csitx.toml
+# Both levels are laid out and pass their ECO round. The sign-off command then judges the slice and the top, and
+# the project's own scripts run. Every step runs after a failure too, and the closing line counts them.
+SIGNOFF_STEPS = signoff-slice signoff-csitx flat-timing budget-check scan-shift-slice scan-shift-csitx four-state \
+  check-targets
+.PHONY: signoff-slice signoff-csitx budget-check
+signoff: eco-slice eco-csitx
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-slice:
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
+
+signoff-csitx:
+	$(SIGNOFF) run signoff/csitx.toml -j $(THREADS)
+
+# Budget table of the committed constraints
+# It is written into the build folder, so the committed table changes only by hand.
+budget-check:
+	$(MAKE) --no-print-directory budget-table BUDGET_STAGE=after BUDGET_RUN=make-signoff BUDGET_TABLE=$(BUILD_DIR)/budget_after.rst
 
 clean:
 	rm -rf $(BUILD_DIR)/slice $(BUILD_DIR)/csitx $(BUILD_DIR)/csitx-box $(CI_DIR)

@@ -111,6 +111,13 @@ $(BUILD_DIR)/$(1)/stamps/final: $$($(1)_RESULTS)/5_route.odb FORCE
 $$($(1)_RESULTS)/6_final.odb: $(BUILD_DIR)/$(1)/stamps/final
 	$$($(1)_ORFS) do-finish do-gds
 
+# Files the final stage writes beside its database
+$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_final.gds: \
+  $$($(1)_RESULTS)/6_final.odb ;
+
+# Liberty views, written with the LEF
+$$($(1)_RESULTS)/$(5)_slow.lib $$($(1)_RESULTS)/$(5)_typ.lib $$($(1)_RESULTS)/$(5)_fast.lib: $$($(1)_RESULTS)/$(5).lef ;
+
 # Views, one corner a session
 # With several corners loaded, every view would get the slow clock-to-output.
 $$($(1)_RESULTS)/$(5).lef: $$($(1)_RESULTS)/$$(VIEW_STAGE).odb $(PROJECT_DIR)/flow/scripts/views.tcl

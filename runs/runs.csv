@@ -23,3 +23,5 @@ slice_rebudget,slice,final,0.063,0.000,0.009,0,0,,after the one rebudget (143 ps
 csitx_rebudget,csitx,final,0.063,0.000,0.009,,0,,after the rebudget and the chain-end fix: flat insertion 328.8 ps, core skew 46.2 ps
 eco_1_slice,slice,eco,0.063,0.000,0.009,,0,,nothing to repair
 eco_1_csitx,csitx,eco,0.199,0.000,0.0116,,0,,17 slew violations cleared: 38 buffers, 25 resized, 67 nets rerouted
+top_ir_before,csitx,signoff,,,,,0,,"static drop VDD 4.81% (33.6 mV at u_slice0) and VSS 1.86% against the top's 2.0%: no bottom VDD bump row, one source point a bump, M7 crossings of the slices' M6 pins 10.8 um apart"
+top_ir_after,csitx,eco,,,,,0,,"staggered bump array (40 um a rail, 16 um pads as ten points each), M8 at 10 um a net, M7 at 5.4 um a net over the slices: drop VDD 0.65% (4.55 mV) and VSS 0.88% (6.15 mV); power 90.0 mW; routing and grid pass"

@@ -22,10 +22,12 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 # Power grid
-# Bumps feed M9 at this pitch in both directions, on alternate straps for VDD and VSS.
+# Bumps feed M9 at this pitch in both directions, on alternate straps for VDD and VSS, with the VSS rows
+# half a pitch above the VDD rows. Each bump lands on a square pad of BUMP_PAD.
 export PDN_TCL = $(PROJECT_DIR)/flow/csitx/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/csitx/bumps.tcl
 export BUMP_PITCH = 40
+export BUMP_PAD = 16
 
 # Layers
 # Signals may cross the slices only on M7, which their views leave free.

@@ -15,12 +15,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add the upper straps
-# M7 crosses every slice's M6 supply pins, M8 and M9 spread the bump current. The M9 pitch is the bump pitch,
-# with VDD and VSS straps half a pitch apart, so each bump lands on a strap of its net.
-set bump $::env(BUMP_PITCH)
+# M8 and M9 carry power only. M9 runs at the bump pitch, with VDD and VSS straps half a pitch apart, and
+# reaches the die edge so that the outer pads lie on it.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump / 2.0 - 1.6}] -pitch $bump -offset [expr {$bump / 4.0}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.0
+set bump $::env(BUMP_PITCH)
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump / 2.0 - 1.6}] -pitch $bump -offset [expr {$bump / 4.0}] \
+  -extend_to_boundary
 
 # Connect the layers
 # V6 and V8 arrays get wider cut pitches, since the stock arrays break the deck's via spacing there.
@@ -32,6 +33,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the slices
-# Each slice's M6 straps are its supply pins, and the top's M7 straps come down onto them.
+# Each slice's M6 straps are its supply pins. Over the slices the M7 straps come twice as close, 5.4 um a
+# net, since a slice's current runs along those 0.288 um straps to the nearest crossing. The channels keep
+# the wider pitch, which their routing needs.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells csitx_slice -halo {1 1 1 1}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}

@@ -73,7 +73,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 8
+    "seconds": 20
   },
   "spec": "doc/plan.rst",
   "model": "model/csitx_model.py",

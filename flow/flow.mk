@@ -204,7 +204,8 @@ $(csitx_ECO)/csitx.lef: $(csitx_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write
 # slice keeps its one partition SDC, and each mode of the top gets its clocks and its ports in one file.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 .PHONY: handoff
-handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(slice_RESULTS)/csitx_slice.lef
+handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(slice_RESULTS)/csitx_slice.lef \
+  $(csitx_RESULTS)/csitx.lef
 	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/slice \
 	  csitx_slice.gds=$(slice_ECO)/7_eco.gds csitx_slice.lef=$(slice_RESULTS)/csitx_slice.lef \
 	  csitx_slice_slow.lib=$(slice_RESULTS)/csitx_slice_slow.lib csitx_slice_typ.lib=$(slice_RESULTS)/csitx_slice_typ.lib \
@@ -212,6 +213,8 @@ handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(
 	  csitx_slice.spef=$(slice_ECO)/7_eco.spef csitx_slice.sdc=$(SLICE_SDC)
 	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/csitx \
 	  csitx.gds=$(csitx_ECO)/7_eco.gds csitx.lef=$(csitx_ECO)/csitx.lef csitx.v=$(csitx_ECO)/7_eco.v \
+	  csitx_slow.lib=$(csitx_RESULTS)/csitx_slow.lib csitx_typ.lib=$(csitx_RESULTS)/csitx_typ.lib \
+	  csitx_fast.lib=$(csitx_RESULTS)/csitx_fast.lib \
 	  csitx.spef=$(csitx_ECO)/7_eco.spef \
 	  csitx_func.sdc=$(PROJECT_DIR)/constraints/csitx_func.sdc,$(PROJECT_DIR)/constraints/csitx.sdc \
 	  csitx_shift.sdc=$(PROJECT_DIR)/constraints/csitx_shift.sdc,$(PROJECT_DIR)/constraints/csitx.sdc

@@ -1,4 +1,19 @@
 name,figure,value
+csitx,bench_cycles,35483
+csitx,bench_pixels_per_cycle,3.973
+csitx,cell_area_um2,2939.91
+csitx,core_area_um2,52763.8
+csitx,die_area_um2,54938.3
+csitx,excepted_endpoints,656
+csitx,exceptions,20
+csitx,hold_slack_ns,0.008482
+csitx,max_delays_ns,1.111
+csitx,period_ns,1.111
+csitx,power_mw,90.0131
+csitx,setup_slack_ns,0.24924
+csitx,synth_cells,10870
+csitx,timed_endpoints,17645
+csitx,wire_length_um,183339
 slice,bench_cycles,35483
 slice,bench_pixels_per_cycle,3.973
 slice,cell_area_um2,2789.61

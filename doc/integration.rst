@@ -59,4 +59,4 @@ In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at
 Hand-off views
 --------------
 
-The hand-off holds, for both levels, the GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. ``make handoff`` gathers them into ``build/handoff/slice`` and ``build/handoff/csitx``, each with a manifest of sizes and checksums, and fails if a view is missing. The partition's SDC stands in ``constraints/slice.sdc``, with its budget tables before and after the rebudget beside it. The SDCs source the sign-off command's helper for port budgets (``/opt/signoff/sdc.tcl``), and the slice's SDC selects its mode by the variable ``SDC_MODE`` (``func`` or ``shift``), falling back to the layout mode when it is unset.
+The hand-off holds, for both levels, the GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. ``make handoff`` gathers them into ``build/handoff/slice`` and ``build/handoff/csitx``, each with a manifest of sizes and checksums, and fails if a view is missing. The partition's SDC stands in ``constraints/slice.sdc``, with its budget tables before and after the rebudget beside it. The SDCs source the sign-off command's port-budget procedures (``/opt/signoff/sdc.tcl``), and the slice's SDC selects its mode by the variable ``SDC_MODE`` (``func`` or ``shift``), falling back to the layout mode when it is unset.

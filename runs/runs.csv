@@ -25,3 +25,5 @@ eco_1_slice,slice,eco,0.063,0.000,0.009,,0,,nothing to repair
 eco_1_csitx,csitx,eco,0.199,0.000,0.0116,,0,,17 slew violations cleared: 38 buffers, 25 resized, 67 nets rerouted
 top_ir_before,csitx,signoff,,,,,0,,"static drop VDD 4.81% (33.6 mV at u_slice0) and VSS 1.86% against the top's 2.0%: no bottom VDD bump row, one source point a bump, M7 crossings of the slices' M6 pins 10.8 um apart"
 top_ir_after,csitx,eco,,,,,0,,"staggered bump array (40 um a rail, 16 um pads as ten points each), M8 at 10 um a net, M7 at 5.4 um a net over the slices: drop VDD 0.65% (4.55 mV) and VSS 0.88% (6.15 mV); power 90.0 mW; routing and grid pass"
+signoff_slice_2,slice,sign-off,0.075,0.000,0.0086,0,0,2790,SIGNOFF PASS with 28 checks; IR drop 0.53%; power 21.4 mW
+signoff_csitx_2,csitx,sign-off,0.249,0.000,0.0085,,0,2918,SIGNOFF PASS with 29 checks; IR drop 0.88%; power 90.0 mW; flat setup +62.9 ps

@@ -390,10 +390,11 @@ def check_slice(design, settings, report):
     signals = {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
     sides = {name: edge_of(design, pin["place"]) for name, pin in signals.items() if pin["place"]}
     report.check(len(sides) == len(signals), f"all {len(signals)} signal pins placed ({len(sides)})")
-    others = sorted(name for name, side in sides.items() if side != "west")
-    report.check(not others, "every pin on the spine-facing (west) edge" + (f", not {others[:3]}" if others else ""))
+    others = sorted(name for name, side in sides.items() if side != ("north" if name.startswith("seg_") else "west"))
+    report.check(not others, "segment port on the north edge, every other pin on the spine-facing (west) edge"
+                 + (f", not {others[:3]}" if others else ""))
     spans = []
-    for prefixes in (("pix_",), ("clk_", "rst_"), ("rc_",), ("seg_",), ("scan_",)):
+    for prefixes in (("pix_",), ("clk_", "rst_"), ("rc_",), ("scan_",)):
         ys = [signals[name]["place"][1] for name in signals if name.startswith(prefixes) and signals[name]["place"]]
         if ys:
             spans.append((prefixes[0], min(ys), max(ys)))
@@ -444,7 +445,7 @@ def check_top(design, settings, report):
     print("top slices")
     slices = macros_of(design, "csitx_slice")
     want = {"u_slice0": ("MY", "left", "bottom"), "u_slice1": ("R0", "right", "bottom"),
-            "u_slice2": ("MY", "left", "top"), "u_slice3": ("R0", "right", "top")}
+            "u_slice2": ("R180", "left", "top"), "u_slice3": ("MX", "right", "top")}
     for name, (orient, side, level) in want.items():
         data = slices.get(name)
         if not data:

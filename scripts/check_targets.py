@@ -305,18 +305,28 @@ def main():
     report.check(low <= height / width <= high, f"die height over width {low:.1f} to {high:.1f}",
                  f"{height / width:.3f} ({width:.3f} x {height:.3f} um)")
 
-    # Slice pins on the spine-facing edge
-    # The edge is the slice's own, and in the top it must face the central channel in every placement.
+    # Slice pins on the spine-facing edge, the segment port facing the channel between the rows
+    # The edges are the slice's own. In the top, the spine-facing edge must face the central channel and the
+    # segment port's edge the channel between the rows, in every placement.
     signals = {name: boxes for name, (use, boxes) in piece.pins.items() if use not in ("POWER", "GROUND")}
-    edges = Counter(piece.edge(box) for boxes in signals.values() for _, box in boxes[:1])
-    side = edges.most_common(1)[0][0] if edges else None
-    report.check(len(edges) == 1 and side is not None, "every slice signal pin on one edge",
-                 ", ".join(f"{count} on {edge or 'no edge'}" for edge, count in edges.items()))
+    sides = {}
+    for group, members in (("segment port", [n for n in signals if n.startswith("seg_")]),
+                           ("other signal pins", [n for n in signals if not n.startswith("seg_")])):
+        edges = Counter(piece.edge(box) for name in members for _, box in signals[name][:1])
+        side = edges.most_common(1)[0][0] if edges else None
+        report.check(len(edges) == 1 and side is not None, f"slice {group} on one edge",
+                     ", ".join(f"{count} on {edge or 'no edge'}" for edge, count in edges.items()) or "no pins")
+        sides[group] = side
+    middle_y = (min(box[1] for _, box, _ in slices.values()) + max(box[3] for _, box, _ in slices.values())) / 2
     for name, (_, box, orient) in sorted(slices.items()):
         spine = "east" if (box[0] + box[2]) / 2 < (top.die[0] + top.die[2]) / 2 else "west"
-        facing = EDGE_MAP.get(orient, {}).get(side)
+        rows = "north" if (box[1] + box[3]) / 2 < middle_y else "south"
+        facing = EDGE_MAP.get(orient, {}).get(sides["other signal pins"])
         report.check(facing == spine, f"{name} pins face the spine",
                      f"{ORIENT.get(orient, orient)}, pins on its {facing or 'unknown'} edge, spine to the {spine}")
+        facing = EDGE_MAP.get(orient, {}).get(sides["segment port"])
+        report.check(facing == rows, f"{name} segment port faces the channel between the rows",
+                     f"{ORIENT.get(orient, orient)}, port on its {facing or 'unknown'} edge, channel to the {rows}")
 
     # Routing layers
     check_layers(piece, "slice", top_layer(args.slice_limits), report)

@@ -1,6 +1,9 @@
 # Top placement settings
 
-export PLACE_DENSITY = 0.55
+# Density
+# The merge sits where the channels cross, between the four segment ports, and at 0.55 it spread up the
+# central channel, whose wires then crowded it. At 0.65 it keeps closer to the crossing.
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

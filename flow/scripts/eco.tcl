@@ -160,11 +160,7 @@ proc repair_round {round found} {
   step "round $round: legalize"
 
   # Route the touched nets
-  if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
-    global_route -end_incremental -allow_congestion
-  } else {
-    global_route -end_incremental
-  }
+  global_route -end_incremental
   if {[dict size $touched]} {
     detailed_route -output_drc $eco_dir/7_eco_drc.rpt -verbose 1
     set report [open $eco_dir/7_eco_drc.rpt]

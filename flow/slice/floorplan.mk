@@ -14,6 +14,12 @@ export SLICE_FIFO_INSET = 18
 export SLICE_PIN_LAYER = M4
 export SRAM_STACK_GAP = 1.62
 
+# Segment port on the north edge
+# Every sixth M5 track, from 1 um beside the spine-facing corner.
+export SLICE_SEGMENT_LAYER = M5
+export SLICE_SEGMENT_PITCH = 0.288
+export SLICE_SEGMENT_START = 1.0
+
 # Taps and keep-outs
 # Rows stop 2 um short of every SRAM, and placement keeps out of a channel on the pin side.
 export MACRO_ROWS_HALO_X = 2

@@ -4,32 +4,70 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Order the ports by data flow
-# Pixels enter at the south end of the spine-facing edge and segments leave at the north end, beside the FIFO.
-set groups {pix_ clk_ rst_ rc_ seg_ scan_}
+# Collect ports by prefix
+proc ports_named {prefix} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match "${prefix}*" [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  return [lsort -dictionary $names]
+}
+set groups {pix_ clk_ rst_ rc_ scan_}
 set order {}
 set placed 0
 foreach prefix $groups {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match "${prefix}*" [$bterm getName]]} { lappend names [$bterm getName] }
-  }
-  lappend order [lsort -dictionary $names]
+  set names [ports_named $prefix]
+  lappend order $names
   incr placed [llength $names]
 }
+set data {}
+for {set bit 0} {$bit < 64} {incr bit} { lappend data "seg_data\[$bit\]" }
+set report {}
+foreach name [ports_named seg_] {
+  if {![string match {seg_data\[*} $name]} { lappend report $name }
+}
+incr placed [expr {[llength $data] + [llength $report]}]
 if {$placed != [llength [$block getBTerms]]} {
-  utl::error FLW 901 "slice ports outside the groups $groups"
+  utl::error FLW 901 "slice ports outside the groups $groups seg_"
 }
 
-# Spread the pins over the west edge
-# Groups are kept four pitches apart, and every pin lies on an M4 track.
+# Put the segment port on the north edge
+# The FIFO sits at the north end of the slice, so its read data and reports leave there. In the top the
+# upper row is mirrored about the x axis, and all four segment ports face the channel between the rows.
+# seg_data[0] to seg_data[63] run from the spine-facing corner over the gap west of the FIFO, and the
+# reports follow over the FIFO. Every pin lies on an M5 track clear of the core grid's M5 straps, a pair
+# 0.12 um wide and 0.072 um apart every 5.4 um from 0.3 um, whose wires would block the way down.
+proc clear_of_straps {x} {
+  set phase [expr {fmod($x - 0.3, 5.4)}]
+  if {$phase < 0} { set phase [expr {$phase + 5.4}] }
+  return [expr {$phase > 0.412 && $phase < 5.3}]
+}
+proc place_row {names x pitch layer y} {
+  foreach name $names {
+    set snapped [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+    while {![clear_of_straps $snapped]} { set snapped [expr {$snapped + 0.048}] }
+    place_pin -pin_name $name -layer $layer -location [list $snapped $y] -force_to_die_boundary
+    set x [expr {$snapped + $pitch}]
+  }
+  return $x
+}
+set top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set pitch $::env(SLICE_SEGMENT_PITCH)
+set x [place_row $data $::env(SLICE_SEGMENT_START) $pitch $::env(SLICE_SEGMENT_LAYER) $top]
+set x [place_row $report [expr {$x + 1.0}] $pitch $::env(SLICE_SEGMENT_LAYER) $top]
+puts [format "slice pins: %d segment pins on the north edge up to x = %.3f um" \
+  [expr {[llength $data] + [llength $report]}] $x]
+
+# Spread the other pins over the west edge
+# Pixels enter at the south end. Groups are kept four pitches apart, and every pin lies on an M4 track.
 set layer $::env(SLICE_PIN_LAYER)
 set track 0.048
 set low [expr {[$core yMin] / double($dbu) + 1.0}]
 set high [expr {[$core yMax] / double($dbu) - 1.0}]
-set slots [expr {$placed + 4 * ([llength $groups] - 1)}]
+set count [expr {$placed - [llength $data] - [llength $report]}]
+set slots [expr {$count + 4 * ([llength $groups] - 1)}]
 set pitch [expr {$track * floor(($high - $low) / $slots / $track)}]
-puts "slice pins: $placed on $layer, pitch $pitch um"
+puts "slice pins: $count on the west edge on $layer, pitch $pitch um"
 set y $low
 foreach names $order {
   foreach name $names {

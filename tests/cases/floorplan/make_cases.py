@@ -59,16 +59,19 @@ def layout(bad):
         lines.append(f"    - {name} SDFHx1_ASAP7_75t_R + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
     lines.append("END COMPONENTS")
 
-    # Pins on the west edge
+    # Segment pins on the north edge, the rest on the west edge
     # The bad layout puts scan_en on the north edge.
     lines.append(f"PINS {len(PORTS) + 1} ;")
     for index, name in enumerate(PORTS):
         direction = "OUTPUT" if name in OUTPUTS else "INPUT"
-        x, y = 0, dbu(2.0 + 1.0 * index)
+        if name.startswith("seg_"):
+            x, y, layer, shape = dbu(1.0 + 0.288 * index), dbu(die[1]), "M5", "( -12 -42 ) ( 12 42 )"
+        else:
+            x, y, layer, shape = 0, dbu(2.0 + 1.0 * index), "M4", "( -42 -12 ) ( 42 12 )"
         if bad and name == "scan_en":
             x, y = dbu(30.0), dbu(die[1])
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
-        lines.append(f"      + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + PLACED ( {x} {y} ) E ;")
+        lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {x} {y} ) {'S' if name.startswith('seg_') else 'E'} ;")
     lines.append("    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER")
     lines.append(f"      + PORT + LAYER M6 ( -35000 -144 ) ( 35000 144 ) + FIXED ( {dbu(36.5)} {dbu(10.0)} ) N ;")
     lines.append("END PINS")

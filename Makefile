@@ -143,6 +143,40 @@ test-four-state:
 	then echo "the copy without reset passed the four-state run"; exit 1; fi; \
 	grep "reg_ack is x" $(FOUR_STATE_CASES)/four_state.log || { echo "the copy failed for another reason"; exit 1; }
 
+# Plain-session check on unresolved SDCs
+# The partition constraint set sources the sign-off procedures, which the session cannot reach, and a copy of a
+# resolved hand-off SDC calls one of those procedures. Both must fail, each for its own reason.
+HANDOFF_CASES = $(HANDOFF_DIR)/cases
+check_handoff_case = python3 scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) --hide $(HANDOFF_HIDE) --top csitx_slice \
+  --libs $(FLAT_LIBS_slow) --netlists $(FLAT_SLICE_NETLIST) --sdc $(1) --folder $(HANDOFF_CASES)/sessions
+expect_sdc_fault = echo "unresolved case $(1)"; \
+  if $(call check_handoff_case,$(2)) > $(HANDOFF_CASES)/$(1).log 2>&1; then echo "$(1) passed the check"; exit 1; fi; \
+  grep "FAIL.*$(3)" $(HANDOFF_CASES)/$(1).log || { echo "$(1) failed for another reason"; exit 1; }
+.PHONY: test-handoff-sdc
+test-handoff-sdc:
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	{ cat $(HANDOFF_DIR)/slice/csitx_slice_func_slow.sdc; \
+	  echo 'set_input_delay {*}[at_mean_arrival clk_core] -max 700 [get_ports seg_pop]'; } > $(HANDOFF_CASES)/procedure_call.sdc
+	@$(call expect_sdc_fault,partition_set,$(SLICE_SDC),couldn't read file \"$(HANDOFF_HIDE)/sdc.tcl\")
+	@$(call expect_sdc_fault,procedure_call,$(HANDOFF_CASES)/procedure_call.sdc,invalid command name \"at_mean_arrival\")
+
+# Flat timing on a hand-off folder that lacks a view
+# A copy of the hand-off leaves out the slice's fast SPEF, and flat timing on it must fail and name that file.
+FLAT_CASES = $(FLAT_DIR)/missing_view
+.PHONY: test-flat-timing-handoff
+test-flat-timing-handoff:
+	rm -rf $(FLAT_CASES)
+	mkdir -p $(FLAT_CASES)
+	cp -r $(HANDOFF_DIR)/slice $(HANDOFF_DIR)/csitx $(FLAT_CASES)
+	rm $(FLAT_CASES)/slice/csitx_slice_fast.spef
+	@if $(MAKE) --no-print-directory flat-timing FLAT_SOURCE=handoff FLAT_HANDOFF_DIR=$(FLAT_CASES) \
+	  FLAT_DIR=$(FLAT_CASES)/logs > $(FLAT_CASES)/flat_timing.log 2>&1; \
+	then echo "the folder without csitx_slice_fast.spef passed flat timing"; exit 1; fi
+	@cat $(FLAT_CASES)/flat_timing.log
+	@grep -q "FAIL.*csitx_slice_fast.spef is missing" $(FLAT_CASES)/flat_timing.log || \
+	  { echo "the folder without csitx_slice_fast.spef failed for another reason"; exit 1; }
+
 # Layout pictures for the documents
 # They are drawn by the OpenROAD viewer from each level's final DEF, and committed.
 define picture_rule
@@ -159,9 +193,10 @@ pictures: doc/images/slice.png doc/images/csitx.png
 
 # Full rebuild and sign-off of both levels
 # Both levels are laid out and pass their ECO round. The sign-off command then judges the slice and the top, and
-# the project's own scripts run. Every step runs after a failure too, and the closing line counts them.
-SIGNOFF_STEPS = signoff-slice signoff-csitx flat-timing budget-check scan-shift-slice scan-shift-csitx four-state \
-  check-targets
+# the project's own scripts run, the hand-off among them, which is timed flat again from its own folder. Every step
+# runs after a failure too, and the closing line counts them.
+SIGNOFF_STEPS = signoff-slice signoff-csitx flat-timing handoff flat-timing-handoff budget-check scan-shift-slice \
+  scan-shift-csitx four-state check-targets
 .PHONY: signoff-slice signoff-csitx budget-check
 signoff: eco-slice eco-csitx
 	@passed=0; failed=0; \

@@ -200,24 +200,97 @@ $(csitx_ECO)/csitx.lef: $(csitx_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write
 	LEF_SOURCE=$< LEF_TARGET=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_lef.tcl > $(csitx_ECO)/write_lef.log 2>&1
 
 # Hand-off views of both levels
-# Each level's folder is written anew with a manifest, and nothing is written if a view is missing. The
-# slice keeps its one partition SDC, and each mode of the top gets its clocks and its ports in one file.
+# Each level's folder is written anew with a manifest and a README, and nothing is written if a view is missing.
+# Every SDC is the project's constraint set in one mode, read by the timer on the layout after its ECO round at
+# one corner and written back with its values resolved. The top's is resolved on the assembled block, as flat
+# timing reads it.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_SDC_DIR = $(HANDOFF_DIR)/sdc
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_STA ?= sta
+HANDOFF_HIDE = /opt/signoff
+
+# Resolve one level's SDCs in every mode and corner
+# Arguments: level, top, netlists, SPEF, SDC files in func, SDC files in shift, slice instances
+define resolve_sdc
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; *) libs="";; esac; \
+	    case $$mode in func) sdc="$(5)";; shift) sdc="$(6)";; *) sdc="";; esac; \
+	    target=$(HANDOFF_SDC_DIR)/$(2)_$${mode}_$$corner.sdc; \
+	    echo "handoff: resolve the $(1) SDC in $$mode at $$corner, log in $${target%.sdc}.log"; \
+	    HANDOFF_TOP=$(2) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_TARGET=$$target \
+	      HANDOFF_LEFS="$(FLAT_LEFS)" HANDOFF_LIBS="$$libs" HANDOFF_NETLISTS="$(3)" HANDOFF_SPEF=$(4) \
+	      HANDOFF_SLICES="$(7)" HANDOFF_SLICE_SPEF=$(FLAT_SLICE_SPEF) HANDOFF_SOURCES="$$sdc" \
+	      $(PNR_CMD) $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $${target%.sdc}.log 2>&1 \
+	      || { tail -20 $${target%.sdc}.log; exit 1; }; \
+	  done; \
+	done
+endef
+
+# Read each resolved SDC in plain OpenSTA
+# The session reads the Liberty files and the level's netlists, with /opt/signoff covered and no environment variable.
+# Arguments: top, netlists
+define check_sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; *) libs="";; esac; \
+	  python3 $(PROJECT_DIR)/scripts/check_handoff_sdc.py --sta $(HANDOFF_STA) --hide $(HANDOFF_HIDE) --top $(1) \
+	    --libs $$libs --netlists $(2) --folder $(HANDOFF_SDC_DIR)/check --jobs $(THREADS) \
+	    --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(1)_$(mode)_$$corner.sdc) || exit 1; \
+	done
+endef
+
+# Notes for each folder's README
+HANDOFF_NOTE_SLICE = These are the views of the encoder slice (csitx_slice) after its ECO round. The top places it \
+  four times, as u_slice0 to u_slice3.
+HANDOFF_NOTE_CSITX = These are the views of the transmitter top (csitx) after its ECO round. Its netlist holds the \
+  four slice instances u_slice0 to u_slice3, whose views are in the slice folder.
+HANDOFF_NOTE_SDC = Each SDC holds one mode at one corner with every value resolved, so it reads in a plain timer \
+  session without further files or environment variables. It was written by write_sdc from a session that read the \
+  project's constraints on this layout with the clock tree built. Port budgets count from the register nearest the \
+  mean clock arrival (the -reference_pin), and that register can differ between corners, so every mode has a file \
+  for each corner. The files are in ps and fF, so read the cells' Liberty files before the SRAM's, which is in ns.
+HANDOFF_NOTE_SLICE_SDC = The slice's SDCs are resolved on the slice alone with its own SPEF. slice.sdc is the \
+  partition constraint set as the project keeps it, beside its budget tables before and after the one rebudget. \
+  It selects its mode by the variable SDC_MODE and sources the sign-off command's port-budget procedures, so it \
+  reads only where those are installed.
+HANDOFF_NOTE_CSITX_SDC = The top's SDCs are resolved on the assembled block, with both netlists linked and each \
+  slice instance reading the slice's SPEF under its path, as flat timing reads them. Their reference registers can \
+  lie inside a slice, so read them with the slice netlist linked rather than its Liberty view.
+HANDOFF_NOTE_SPEF = The kit has one set of extraction rules, so the slow and fast SPEF files hold the same \
+  extraction of the layout after its ECO round. Each corner gets its own file so that a flow which reads one per \
+  corner finds it.
+
 .PHONY: handoff
 handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(slice_RESULTS)/csitx_slice.lef \
   $(csitx_RESULTS)/csitx.lef
-	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/slice \
+	@rm -rf $(HANDOFF_SDC_DIR)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	$(call resolve_sdc,slice,csitx_slice,$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF),$(SLICE_SDC),$(SLICE_SDC),)
+	$(call resolve_sdc,top,csitx,$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SDC_func),$(FLAT_SDC_shift),$(FLAT_SLICES))
+	$(call check_sdc,csitx_slice,$(FLAT_SLICE_NETLIST))
+	$(call check_sdc,csitx,$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST))
+	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/slice --title "Encoder slice hand-off" \
+	  --note "$(HANDOFF_NOTE_SLICE)" --note "$(HANDOFF_NOTE_SDC)" --note "$(HANDOFF_NOTE_SLICE_SDC)" \
+	  --note "$(HANDOFF_NOTE_SPEF)" \
 	  csitx_slice.gds=$(slice_ECO)/7_eco.gds csitx_slice.lef=$(slice_RESULTS)/csitx_slice.lef \
 	  csitx_slice_slow.lib=$(slice_RESULTS)/csitx_slice_slow.lib csitx_slice_typ.lib=$(slice_RESULTS)/csitx_slice_typ.lib \
-	  csitx_slice_fast.lib=$(slice_RESULTS)/csitx_slice_fast.lib csitx_slice.v=$(slice_ECO)/7_eco.v \
-	  csitx_slice.spef=$(slice_ECO)/7_eco.spef csitx_slice.sdc=$(SLICE_SDC)
-	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/csitx \
-	  csitx.gds=$(csitx_ECO)/7_eco.gds csitx.lef=$(csitx_ECO)/csitx.lef csitx.v=$(csitx_ECO)/7_eco.v \
+	  csitx_slice_fast.lib=$(slice_RESULTS)/csitx_slice_fast.lib csitx_slice.v=$(FLAT_SLICE_NETLIST) \
+	  $(foreach corner,$(HANDOFF_CORNERS),csitx_slice_$(corner).spef=$(FLAT_SLICE_SPEF)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    csitx_slice_$(mode)_$(corner).sdc=$(HANDOFF_SDC_DIR)/csitx_slice_$(mode)_$(corner).sdc)) \
+	  slice.sdc=$(SLICE_SDC) budget_before.rst=$(PROJECT_DIR)/constraints/budget_before.rst \
+	  budget_after.rst=$(PROJECT_DIR)/constraints/budget_after.rst
+	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/csitx --title "Transmitter top hand-off" \
+	  --note "$(HANDOFF_NOTE_CSITX)" --note "$(HANDOFF_NOTE_SDC)" --note "$(HANDOFF_NOTE_CSITX_SDC)" \
+	  --note "$(HANDOFF_NOTE_SPEF)" \
+	  csitx.gds=$(csitx_ECO)/7_eco.gds csitx.lef=$(csitx_ECO)/csitx.lef csitx.v=$(FLAT_TOP_NETLIST) \
 	  csitx_slow.lib=$(csitx_RESULTS)/csitx_slow.lib csitx_typ.lib=$(csitx_RESULTS)/csitx_typ.lib \
 	  csitx_fast.lib=$(csitx_RESULTS)/csitx_fast.lib \
-	  csitx.spef=$(csitx_ECO)/7_eco.spef \
-	  csitx_func.sdc=$(PROJECT_DIR)/constraints/csitx_func.sdc,$(PROJECT_DIR)/constraints/csitx.sdc \
-	  csitx_shift.sdc=$(PROJECT_DIR)/constraints/csitx_shift.sdc,$(PROJECT_DIR)/constraints/csitx.sdc
+	  $(foreach corner,$(HANDOFF_CORNERS),csitx_$(corner).spef=$(FLAT_TOP_SPEF)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    csitx_$(mode)_$(corner).sdc=$(HANDOFF_SDC_DIR)/csitx_$(mode)_$(corner).sdc))
 
 # Targets that sign-off does not measure
 # They are read from the layouts after the ECO rounds, which are the ones handed off.
@@ -250,9 +323,14 @@ test-check-floorplan:
 	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)
 
 # Flat timing across both levels
-# Both routed netlists are linked, each slice instance reads the slice's parasitics under its path, and every
-# mode and corner runs in a session of its own. A limit given on make's command line replaces its default.
+# Both netlists after the ECO round are linked, each slice instance reads the slice's parasitics under its path, and
+# every mode and corner runs in a session of its own. FLAT_SOURCE=handoff takes the netlists, parasitics and resolved
+# SDCs from the hand-off folder instead, once both of its levels match their manifests, and keeps its logs in a
+# folder of their own. A limit given on make's command line replaces its default.
 FLAT_DIR = $(BUILD_DIR)/csitx/flat
+FLAT_SOURCE ?= build
+FLAT_HANDOFF_DIR ?= $(HANDOFF_DIR)
+FLAT_LOGS = $(if $(filter handoff,$(FLAT_SOURCE)),$(FLAT_DIR)/handoff,$(FLAT_DIR))
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SETUP_PS ?= 0
@@ -265,31 +343,56 @@ flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 FLAT_LIBS_slow = $(call flat_libs,SS)
 FLAT_LIBS_fast = $(call flat_libs,FF)
+FLAT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 FLAT_SDC_func = $(PROJECT_DIR)/constraints/csitx_func.sdc $(PROJECT_DIR)/constraints/csitx.sdc
 FLAT_SDC_shift = $(PROJECT_DIR)/constraints/csitx_shift.sdc $(PROJECT_DIR)/constraints/csitx.sdc
+FLAT_TOP_NETLIST = $(csitx_ECO)/7_eco.v
+FLAT_TOP_SPEF = $(csitx_ECO)/7_eco.spef
+FLAT_SLICE_NETLIST = $(slice_ECO)/7_eco.v
+FLAT_SLICE_SPEF = $(slice_ECO)/7_eco.spef
+FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-handoff
 flat-timing:
-	@mkdir -p $(FLAT_DIR)
+	@case "$(FLAT_SOURCE)" in build|handoff) ;; \
+	  *) echo "flat timing: FAIL, FLAT_SOURCE is '$(FLAT_SOURCE)', not build or handoff"; exit 2;; esac
+	@mkdir -p $(FLAT_LOGS)
+	@if [ "$(FLAT_SOURCE)" = handoff ]; then \
+	  echo "flat timing: views from $(FLAT_HANDOFF_DIR)"; \
+	  for level in slice csitx; do \
+	    python3 $(PROJECT_DIR)/scripts/handoff.py --verify $(FLAT_HANDOFF_DIR)/$$level \
+	      || { echo "flat timing: FAIL, the hand-off folder $(FLAT_HANDOFF_DIR)/$$level is incomplete"; exit 1; }; \
+	  done; \
+	fi
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; *) libs="";; esac; \
-	    case $$mode in func) sdc="$(FLAT_SDC_func)";; shift) sdc="$(FLAT_SDC_shift)";; *) sdc="";; esac; \
-	    echo "flat timing: $$mode at $$corner, log in $(FLAT_DIR)/$${mode}_$$corner.log"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
-	      FLAT_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
-	      FLAT_TOP_NETLIST=$(csitx_RESULTS)/6_final.v FLAT_TOP_SPEF=$(csitx_RESULTS)/6_final.spef \
-	      FLAT_SLICE_NETLIST=$(slice_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(slice_RESULTS)/6_final.spef \
-	      FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" FLAT_SETUP_PS=$(FLAT_SETUP_PS) FLAT_HOLD_PS=$(FLAT_HOLD_PS) \
+	    if [ "$(FLAT_SOURCE)" = handoff ]; then \
+	      sdc=$(FLAT_HANDOFF_DIR)/csitx/csitx_$${mode}_$$corner.sdc; \
+	      top_netlist=$(FLAT_HANDOFF_DIR)/csitx/csitx.v; top_spef=$(FLAT_HANDOFF_DIR)/csitx/csitx_$$corner.spef; \
+	      slice_netlist=$(FLAT_HANDOFF_DIR)/slice/csitx_slice.v; slice_spef=$(FLAT_HANDOFF_DIR)/slice/csitx_slice_$$corner.spef; \
+	    else \
+	      case $$mode in func) sdc="$(FLAT_SDC_func)";; shift) sdc="$(FLAT_SDC_shift)";; *) sdc="";; esac; \
+	      top_netlist=$(FLAT_TOP_NETLIST); top_spef=$(FLAT_TOP_SPEF); \
+	      slice_netlist=$(FLAT_SLICE_NETLIST); slice_spef=$(FLAT_SLICE_SPEF); \
+	    fi; \
+	    echo "flat timing: $$mode at $$corner, log in $(FLAT_LOGS)/$${mode}_$$corner.log"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" FLAT_LEFS="$(FLAT_LEFS)" \
+	      FLAT_TOP_NETLIST=$$top_netlist FLAT_TOP_SPEF=$$top_spef \
+	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef \
+	      FLAT_SLICES="$(FLAT_SLICES)" FLAT_SETUP_PS=$(FLAT_SETUP_PS) FLAT_HOLD_PS=$(FLAT_HOLD_PS) \
 	      FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_TOP_INSERTION_PS=$(FLAT_TOP_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
-	      $(PNR_CMD) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
+	      $(PNR_CMD) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_LOGS)/$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
-	    grep -E "^flat timing: (pass|FAIL|PASS)|^flat timing: clk_core" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    grep -E "^flat timing: (pass|FAIL|PASS|info)|^flat timing: clk_core" $(FLAT_LOGS)/$${mode}_$$corner.log; \
 	    if [ $$status -ne 0 ]; then failed=$$((failed + 1)); echo "flat timing: $$mode at $$corner exited $$status"; fi; \
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+flat-timing-handoff:
+	@$(MAKE) --no-print-directory flat-timing FLAT_SOURCE=handoff
 
 # Slice port budgets against flat timing
 # The script times the assembled block flat and the slice alone, a session for each mode and corner, writes the
@@ -304,10 +407,9 @@ BUDGET_TABLE ?= $(PROJECT_DIR)/constraints/budget_$(BUDGET_STAGE).rst
 budget-table:
 	@mkdir -p $(BUDGET_DIR)
 	BUDGET_DIR=$(BUDGET_DIR) BUDGET_PNR_CMD="$(PNR_CMD)" BUDGET_RUN=$(BUDGET_RUN) BUDGET_STAGE=$(BUDGET_STAGE) \
-	  BUDGET_TABLE=$(BUDGET_TABLE) BUDGET_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
-	  BUDGET_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)" \
+	  BUDGET_TABLE=$(BUDGET_TABLE) BUDGET_SLICES="$(FLAT_SLICES)" BUDGET_LEFS="$(FLAT_LEFS)" \
 	  BUDGET_LIBS_slow="$(FLAT_LIBS_slow)" BUDGET_LIBS_fast="$(FLAT_LIBS_fast)" \
 	  BUDGET_TOP_SDC_func="$(FLAT_SDC_func)" BUDGET_TOP_SDC_shift="$(FLAT_SDC_shift)" BUDGET_SLICE_SDC=$(SLICE_SDC) \
-	  BUDGET_TOP_NETLIST=$(csitx_RESULTS)/6_final.v BUDGET_TOP_SPEF=$(csitx_RESULTS)/6_final.spef \
-	  BUDGET_SLICE_NETLIST=$(slice_RESULTS)/6_final.v BUDGET_SLICE_SPEF=$(slice_RESULTS)/6_final.spef \
+	  BUDGET_TOP_NETLIST=$(FLAT_TOP_NETLIST) BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  BUDGET_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) BUDGET_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	  $(PNR_CMD) $(PROJECT_DIR)/scripts/budget_table.tcl

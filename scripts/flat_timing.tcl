@@ -82,6 +82,12 @@ judge "worst hold slack ($mode)" [worst_slack -min] min $hold_limit
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
+# Show setup at the other corners
+# Setup binds at the slow corner alone, so elsewhere its figure is printed without a limit.
+if {$corner ne "slow"} {
+  puts [format "flat timing: info %-44s %8.1f ps" "worst setup slack ($mode)" [worst_slack -max]]
+}
+
 # Show the worst paths in full
 if {$corner eq "slow"} { report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 }
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -188,8 +188,14 @@ endef
 $(eval $(call picture_rule,slice,,0.25))
 $(eval $(call picture_rule,csitx,$(slice_RESULTS)/csitx_slice.lef,0.5))
 
+# Congestion map of the top's global route
+# Guides over free tracks for each gcell, the worse direction, drawn by the project's own script.
+doc/images/csitx_congestion.png: $(csitx_RESULTS)/6_final.def $(csitx_RESULTS)/route.guide scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(csitx_RESULTS)/6_final.def --guide $(csitx_RESULTS)/route.guide \
+	  --block-size $(shell awk '/^export SLICE_(WIDTH|HEIGHT) / { print $$4 }' flow/common.mk) --png $@
+
 .PHONY: pictures
-pictures: doc/images/slice.png doc/images/csitx.png
+pictures: doc/images/slice.png doc/images/csitx.png doc/images/csitx_congestion.png
 
 # Full rebuild and sign-off of both levels
 # Both levels are laid out and pass their ECO round. The sign-off command then judges the slice and the top, and

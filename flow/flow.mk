@@ -302,8 +302,8 @@ check_targets = python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(sl
 check-targets: $(slice_ECO)/7_eco.odb $(csitx_ECO)/7_eco.odb
 	$(call check_targets,$(csitx_ECO)/7_eco.def)
 
-# Targets check on a widened channel
-# The case must fail, and on the channel it widened.
+# Targets check on broken copies of the top
+# A widened channel and a slice turned back to R0 must each fail, on exactly what was broken.
 TARGET_CASES = $(BUILD_DIR)/csitx/check_targets
 test-check-targets: $(slice_ECO)/7_eco.odb $(csitx_ECO)/7_eco.odb
 	python3 $(PROJECT_DIR)/tests/cases/check_targets/make_cases.py --def $(csitx_ECO)/7_eco.def --folder $(TARGET_CASES)
@@ -311,16 +311,28 @@ test-check-targets: $(slice_ECO)/7_eco.odb $(csitx_ECO)/7_eco.odb
 	then echo "slice_moved passed the targets check"; exit 1; fi
 	@grep "FAIL  row channel, left column" $(TARGET_CASES)/slice_moved.log || { echo "slice_moved failed for another reason"; exit 1; }
 	@grep -c "^check_targets: FAIL" $(TARGET_CASES)/slice_moved.log | grep -qx 1 || { echo "slice_moved missed more than one target"; exit 1; }
+	@if $(call check_targets,$(TARGET_CASES)/slice_turned.def) > $(TARGET_CASES)/slice_turned.log 2>&1; \
+	then echo "slice_turned passed the targets check"; exit 1; fi
+	@grep "FAIL  u_slice3 segment port faces the channel between the rows" $(TARGET_CASES)/slice_turned.log \
+	  || { echo "slice_turned failed for another reason"; exit 1; }
+	@grep -c "^check_targets: FAIL" $(TARGET_CASES)/slice_turned.log | grep -qx 1 || { echo "slice_turned missed more than one target"; exit 1; }
 
 # Floorplan check on its own cases
-# The good case must pass and the bad one must fail with the misses it was made with.
+# The good case must pass and the bad one must fail with exactly the misses it was made with.
 FLOORPLAN_CASES = $(PROJECT_DIR)/tests/cases/floorplan
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --def $(FLOORPLAN_CASES)/slice_good.def \
 	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)
-	! python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --def $(FLOORPLAN_CASES)/slice_bad.def \
-	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk)
+	@if python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --def $(FLOORPLAN_CASES)/slice_bad.def \
+	  --lef $(FLOORPLAN_CASES)/cells.lef --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk slice/floorplan.mk slice/place.mk) \
+	  > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; then echo "slice_bad passed the floorplan check"; exit 1; fi
+	@cat $(BUILD_DIR)/check_floorplan_bad.log
+	@for miss in "edge, not \['scan_en', 'seg_pop'\]" "line buffers R0, pins facing the logic: R0 MY R0" \
+	  "each of 4 scan flops in exactly one chain (1 missing" "pins ordered south to north: scan_ 3.0-146.1"; do \
+	  grep -q "MISS  .*$$miss" $(BUILD_DIR)/check_floorplan_bad.log || { echo "slice_bad did not miss: $$miss"; exit 1; }; \
+	done
+	@grep -q "^check_floorplan: 4 misses" $(BUILD_DIR)/check_floorplan_bad.log || { echo "slice_bad missed more than planted"; exit 1; }
 
 # Flat timing across both levels
 # Both netlists after the ECO round are linked, each slice instance reads the slice's parasitics under its path, and

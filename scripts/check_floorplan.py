@@ -394,7 +394,7 @@ def check_slice(design, settings, report):
     report.check(not others, "segment port on the north edge, every other pin on the spine-facing (west) edge"
                  + (f", not {others[:3]}" if others else ""))
     spans = []
-    for prefixes in (("pix_",), ("clk_", "rst_"), ("rc_",), ("scan_",)):
+    for prefixes in (("scan_",), ("rc_",), ("pix_",), ("rst_", "clk_")):
         ys = [signals[name]["place"][1] for name in signals if name.startswith(prefixes) and signals[name]["place"]]
         if ys:
             spans.append((prefixes[0], min(ys), max(ys)))

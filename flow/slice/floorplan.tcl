@@ -12,7 +12,7 @@ proc ports_named {prefix} {
   }
   return [lsort -dictionary $names]
 }
-set groups {pix_ clk_ rst_ rc_ scan_}
+set groups {scan_ rc_ pix_ rst_ clk_}
 set order {}
 set placed 0
 foreach prefix $groups {
@@ -33,12 +33,14 @@ if {$placed != [llength [$block getBTerms]]} {
 
 # Put the segment port on the north edge
 # The FIFO sits at the north end of the slice, so its read data and reports leave there. In the top the
-# upper row is mirrored about the x axis, and all four segment ports face the channel between the rows.
-# seg_data[0] to seg_data[63] run from the spine-facing corner over the gap west of the FIFO, and the
-# reports follow over the FIFO. Every pin lies on an M5 track clear of the core grid's M5 straps, a pair
-# 0.12 um wide and 0.072 um apart every 5.4 um from 0.3 um, whose wires would block the way down.
+# upper row is mirrored about the x axis, and all four segment ports face the merge in the channel between
+# the rows. seg_data[0] to seg_data[63] run from the spine-facing corner over the gap west of the FIFO, and
+# the reports follow over the FIFO. Every pin lies on an M5 track clear of the core grid's M5 straps, whose
+# wires would block the way down: a pair 0.312 um wide every 5.4 um, centred 0.3 um from the core's west
+# edge on its first strap.
+set ::strap_origin [expr {[$core xMin] / double($dbu) + 0.3 - 0.06}]
 proc clear_of_straps {x} {
-  set phase [expr {fmod($x - 0.3, 5.4)}]
+  set phase [expr {fmod($x - $::strap_origin, 5.4)}]
   if {$phase < 0} { set phase [expr {$phase + 5.4}] }
   return [expr {$phase > 0.412 && $phase < 5.3}]
 }
@@ -59,7 +61,10 @@ puts [format "slice pins: %d segment pins on the north edge up to x = %.3f um" \
   [expr {[llength $data] + [llength $report]}] $x]
 
 # Spread the other pins over the west edge
-# Pixels enter at the south end. Groups are kept four pitches apart, and every pin lies on an M4 track.
+# The clock and reset sit at the north end, beside the segment port, then the pixels and rate control, and
+# scan takes the south end. In the top every slice's clock pin then lies beside the channel between the rows,
+# at the same distance from the clock's entry, and the pixels of all four slices arrive where the channels
+# cross. Groups are kept four pitches apart, and every pin lies on an M4 track.
 set layer $::env(SLICE_PIN_LAYER)
 set track 0.048
 set low [expr {[$core yMin] / double($dbu) + 1.0}]

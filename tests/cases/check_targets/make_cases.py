@@ -28,6 +28,16 @@ def main():
     case = options.folder / "slice_moved.def"
     case.write_text(moved)
     print(f"make cases: {case}: {options.slice} moved {options.north} um north")
+
+    # Turn the upper right slice back to R0
+    # Its spine-facing edge still faces the central channel, but its segment port then faces the band.
+    pattern = re.compile(r"^(\s*- u_slice3 csitx_slice \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )FS ;", re.M)
+    turned, count = pattern.subn(lambda match: f"{match.group(1)}N ;", text)
+    if count != 1:
+        raise SystemExit(f"make cases: u_slice3 is not placed FS in {options.def_file}")
+    case = options.folder / "slice_turned.def"
+    case.write_text(turned)
+    print(f"make cases: {case}: u_slice3 turned from MX to R0")
     return 0
 
 

@@ -28,9 +28,9 @@ MACRO fakeram_256x64
 END fakeram_256x64
 """
 
-PORTS = (["pix_valid", "pix_frame_start", "pix_line_start", "pix_frame_end"] + [f"pix_data[{i}]" for i in range(10)]
-         + ["clk_core", "rst_core_n", "rc_valid", "seg_pop", "seg_data_valid", "scan_en", "scan_mode",
-            "scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"])
+PORTS = (["scan_en", "scan_mode", "scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]", "rc_valid"]
+         + ["pix_valid", "pix_frame_start", "pix_line_start", "pix_frame_end"] + [f"pix_data[{i}]" for i in range(10)]
+         + ["rst_core_n", "clk_core", "seg_pop", "seg_data_valid"])
 OUTPUTS = {"rc_valid", "seg_data_valid", "scan_out[0]", "scan_out[1]"}
 
 
@@ -60,7 +60,7 @@ def layout(bad):
     lines.append("END COMPONENTS")
 
     # Segment pins on the north edge, the rest on the west edge
-    # The bad layout puts scan_en on the north edge.
+    # The bad layout puts scan_en on the north edge and seg_pop on the west edge.
     lines.append(f"PINS {len(PORTS) + 1} ;")
     for index, name in enumerate(PORTS):
         direction = "OUTPUT" if name in OUTPUTS else "INPUT"
@@ -70,8 +70,10 @@ def layout(bad):
             x, y, layer, shape = 0, dbu(2.0 + 1.0 * index), "M4", "( -42 -12 ) ( 42 12 )"
         if bad and name == "scan_en":
             x, y = dbu(30.0), dbu(die[1])
+        if bad and name == "seg_pop":
+            x, y, layer, shape = 0, dbu(140.0), "M4", "( -42 -12 ) ( 42 12 )"
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
-        lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {x} {y} ) {'S' if name.startswith('seg_') else 'E'} ;")
+        lines.append(f"      + PORT + LAYER {layer} {shape} + PLACED ( {x} {y} ) {'S' if layer == 'M5' else 'E'} ;")
     lines.append("    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER")
     lines.append(f"      + PORT + LAYER M6 ( -35000 -144 ) ( 35000 144 ) + FIXED ( {dbu(36.5)} {dbu(10.0)} ) N ;")
     lines.append("END PINS")

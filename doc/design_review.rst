@@ -103,3 +103,61 @@ Second review
      - serious
      - The restart request is a level held until the PPI side answers, and ``pix_ready`` stays low until the handshake ends.
      - ``reset_core``
+
+Third review
+------------
+
+The floorplan was changed after the first layouts, because the top's global route overflowed
+(``runs/top_routing.rst``). The change was reviewed by a reviewer who had no part in it, on the first layout
+built with it. The row gives the failing case and the fix; the list after it gives the review's findings
+and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With every slice port on the spine-facing edge, all four segment ports (107 pins each) met the merge at
+       the mouth of the upper central channel into the band. 494 nets crossed 608 free tracks there, and the
+       top's global route ended with 1,559 gcell edges over capacity, worst 112 to 128%.
+     - serious
+     - The segment port lies on the slice's north edge, the upper row is mirrored about the x axis as well
+       (``u_slice2`` R180, ``u_slice3`` MX), and the merge sits where the channels cross. The other ports stay
+       on the spine-facing edge, with the clock at its north end.
+     - ``runs/top_routing.rst``, ``make check-floorplan-slice``, ``make check-targets`` and their broken cases,
+       sign-off at both levels, ``make flat-timing``, ``make budget-check``
+
+Findings of the review, on the first layout built with the change:
+
+* The budget table with the committed budgets failed: the merge's capture registers stood right at the
+  segment pins, and eight top-side hold figures of ``seg_data``, ``seg_length``, ``seg_step`` and ``rc_tag``
+  were negative. The clock pins of all four slices now lie beside the channel between the rows, and the table
+  passes (``make budget-check``).
+* The top's tree reached the slice clock pins at 146 to 149 ps, past the 143 ps that the partition
+  constraints assume. With the clock pins moved, flat timing reads 112.6 to 112.9 ps at the slow corner.
+* The specification still described the old arrangement. The Floorplan section of the specification and
+  this record now describe the new one.
+* No sign-off had run on the new layout. Both levels were signed off again (``runs/signoff_slice_3.rst``,
+  ``runs/signoff_csitx_3.rst``).
+* The M5 strap keep-out of the segment pins counted from the die's edge instead of the core's, so seven pins
+  lay over a slice strap. It now counts from the core's edge. Some pins still line up with the top's own M5
+  straps in the channel between the rows; routing reaches them past the straps' ends, and detailed routing
+  ends without a violation.
+* The slice lost setup slack in the new placement (+62.9 to +41.3 ps alone, worst path inside
+  ``u_context``), which is recorded in the sign-off record.
+* The mirrored upper slices had their pixel pins at the far end, near the band. The pixels now come after
+  the clock and reset at the north end of the spine-facing edge, so all four slices take their pixels near
+  the crossing.
+* The merge spreads from the crossing into both channels, and the configuration crossing and some of the
+  register block's cells leave the band. The specification describes where the units end up.
+* The floorplan and targets checks had no broken case for the new rules. The floorplan check's bad case now
+  also puts a segment pin on the spine-facing edge and must fail with exactly its planted misses, and the
+  targets check must fail on a copy with the upper right slice turned back to R0.
+* Noted: the kit has no antenna rules, so the antenna check judges nothing; the upper slices' SRAMs are
+  mirrored about the x axis with their slice, which a real SRAM's owner must allow; the top's setup margin
+  was dropped on the evidence of flat timing, which is recorded with the sign-off.

@@ -16,12 +16,40 @@ Placement and pins
    * - north
      - ``clk_ppi``, ``rst_ppi_n``, ``ppi_*``, ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``scan_*``
 
-Signal pins are on the block's edge. The block routes signals up to M7, so you must not route over it on M1 to M7. M8 and M9 carry its power straps.
+Signal pins are on the block's edge. The block routes signals up to M7, so you must not route over it on M1 to M7. M8 and M9 carry its power straps. The table below is taken from the hand-off LEF.
+
+.. include:: csitx_pins.rst
+
+Inside the block, each slice's segment port lies on the slice's north edge and all its other ports on the edge that faces the central channel. The upper slices are mirrored about the x axis, so their segment ports face the channel between the rows as well. The slice's hand-off LEF therefore has pins on two edges.
 
 Clocks
 ------
 
-The three clocks are asynchronous to each other. Each enters at its edge through the pin named in the table below, and the block builds its own trees. The insertion delay from ``clk_core`` to every flop and SRAM is at most 600 ps, so the readout's launch clock must arrive at the pin with the latency that the readout side's budget assumes (500 ps of the 1.111 ns period outside the block).
+The three clocks are asynchronous to each other. Each enters at its edge through the pin named in the table below, and the block builds its own trees. The insertion delay from ``clk_core`` to every flop and SRAM is at most 600 ps, so the readout's launch clock must arrive at the pin with the latency that the readout side's budget assumes (500 ps of the 1.111 ns period outside the block). The insertion delays below are those of the layout that is handed off.
+
+.. list-table:: Clock insertion, from the clock pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Run
+   * - ``clk_core``, to every flop and SRAM of both levels
+     - 348.5 ps
+     - 218.5 ps
+     - ``make flat-timing``
+   * - ``clk_core``, to each slice's clock pin
+     - 112.6 to 112.9 ps
+     - 74.4 to 74.7 ps
+     - ``make flat-timing``
+   * - ``clk_ppi``, mean arrival at its registers
+     - 78 ps
+     - 47 ps
+     - ``runs/signoff_csitx_3.rst``
+   * - ``clk_reg``, mean arrival at its registers
+     - 90 ps
+     - 52 ps
+     - ``runs/signoff_csitx_3.rst``
 
 .. list-table::
    :header-rows: 1
@@ -49,14 +77,96 @@ Each reset pin is asserted asynchronously and released through a synchronizer in
 Power
 -----
 
-The block draws VDD and VSS from a bump array on M9. The bump positions are listed in the sign-off configuration of the top level, and the static IR-drop budget is 2.0% in the top's grid plus 1.0% inside each slice. The SRAM macros are counted at 1.2 mW each.
+The block draws VDD and VSS from a bump array on M9. The bump positions are listed in the sign-off configuration of the top level. Power is the sign-off command's figure on the testbench's workload at 1.111 ns. Each SRAM macro is counted at its Liberty power plus 1.2 mW, as the specification's limits count it, so power and IR drop are estimates on the high side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload power
+     - Static IR drop
+     - Share of the 3% budget
+     - Run
+   * - slice, each of four
+     - 21.41 mW
+     - 0.39%
+     - 1.0%
+     - ``runs/signoff_slice_3.rst``
+   * - top, with its four slices
+     - 89.56 mW
+     - 0.88%
+     - 2.0%
+     - ``runs/signoff_csitx_3.rst``
 
 Test
 ----
 
-In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The block has eleven chains: chains 2k and 2k+1 belong to slice k, chain 8 to the core domain of the spine, chain 9 to the PPI domain and chain 10 to the register domain. No chain mixes clocks. In functional mode both test pins must be 0.
+In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The block has eleven chains, and no chain mixes clocks. A chain that holds an odd number of scan flops leaves its pattern inverted, because the scan flop has only an inverted output. In functional mode both test pins must be 0. The lengths below were traced in the netlists that are handed off, and a pattern was shifted through every chain (``make scan-shift-csitx``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Output
+   * - 0, 2, 4, 6 (slices 0 to 3)
+     - ``clk_core``
+     - 2,682
+     - not inverted
+   * - 1, 3, 5, 7 (slices 0 to 3)
+     - ``clk_core``
+     - 2,683
+     - inverted
+   * - 8 (spine, core domain)
+     - ``clk_core``
+     - 3,628
+     - not inverted
+   * - 9 (PPI domain)
+     - ``clk_ppi``
+     - 439
+     - inverted
+   * - 10 (register domain)
+     - ``clk_reg``
+     - 203
+     - inverted
 
 Hand-off views
 --------------
 
-The hand-off holds, for both levels, the GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. ``make handoff`` gathers them into ``build/handoff/slice`` and ``build/handoff/csitx``, each with a manifest of sizes and checksums, and fails if a view is missing. The partition's SDC stands in ``constraints/slice.sdc``, with its budget tables before and after the rebudget beside it. The SDCs source the sign-off command's port-budget procedures (``/opt/signoff/sdc.tcl``), and the slice's SDC selects its mode by the variable ``SDC_MODE`` (``func`` or ``shift``), falling back to the layout mode when it is unset.
+``make handoff`` gathers the views of both levels after their ECO rounds into ``build/handoff/slice`` and ``build/handoff/csitx``, each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Slice (``csitx_slice``)
+     - Top (``csitx``)
+   * - GDS
+     - ``csitx_slice.gds``
+     - ``csitx.gds``, which holds the slices
+   * - LEF
+     - ``csitx_slice.lef``
+     - ``csitx.lef``
+   * - Liberty, slow, typical and fast
+     - ``csitx_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``csitx_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - netlist
+     - ``csitx_slice.v``
+     - ``csitx.v``, with the four slice instances
+   * - SPEF, slow and fast
+     - ``csitx_slice_slow.spef``, ``csitx_slice_fast.spef``
+     - ``csitx_slow.spef``, ``csitx_fast.spef``, the top's own wiring
+   * - SDC, func and shift at slow and fast
+     - ``csitx_slice_func_slow.sdc`` and the three others
+     - ``csitx_func_slow.sdc`` and the three others
+   * - constraints of the partition
+     - ``slice.sdc``, ``budget_before.rst``, ``budget_after.rst``
+     - 
+
+Every SDC in the hand-off has its values resolved, so it reads in a plain OpenSTA session with nothing else. Port budgets count from the register nearest the mean clock arrival, and that register can differ between corners, so each mode has a file for each corner. The top's SDCs are resolved on the assembled block, so read them with the slice netlist linked and each slice instance's SPEF under its path, as flat timing does. The kit has one set of extraction rules, so the slow and fast SPEF files of a level hold the same extraction. ``slice.sdc`` is the partition constraint set as the project keeps it: it selects its mode by the variable ``SDC_MODE`` and sources the sign-off command's port-budget procedures, so it reads only where those are installed.
+
+Estimates
+---------
+
+The kit's SRAM has a typical view only. Paths into and out of the SRAMs are timed on that view with a 10% derate at every corner, and the SRAMs' power and IR drop rest on it, so these figures are estimates: the setup and hold slack of SRAM paths, the workload power of both levels, and the IR drop of both levels.

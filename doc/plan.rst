@@ -21,6 +21,8 @@ Levels and units
      - csitx
      - pixel input, rate controller, segment merge, packet FIFO, packetizer, register block, reset and configuration crossings
 
+The design's size is the measured one. With ``CONTEXTS`` at its largest allowed value of 128, a slice holds about 12,050 cells after synthesis and 13,595 placed, and the spine about 16,494 placed, so the assembled block holds about 70,874 placed cells with 16 SRAMs. The plan estimated about 22,000 cells a slice and 102,000 in all. The slice's logic is what the specification asks for, and nothing is added to reach the estimate (the trial synthesis record in ``runs/``).
+
 Each slice contains four ``fakeram_256x64`` macros (``u_linebuf0`` to ``u_linebuf2`` and ``u_fifo``), used through the ``sram_256x64`` wrapper. Clock gates, synchronizers and reset synchronizers are used only through ``clock_gate``, ``sync_bit`` and ``reset_sync``.
 
 Pixel input
@@ -417,9 +419,9 @@ After a core reset the core holds no set, and ``pix_ready`` stays low until it h
 Floorplan
 ---------
 
-The die is about twice as tall as wide. Slices sit in mirrored pairs on either side of a central vertical channel: ``u_slice0`` (MY) and ``u_slice1`` (R0) at the bottom near the ``clk_core`` entry, ``u_slice2`` (MY) and ``u_slice3`` (R0) at the top. The channel between the columns and the channel between the rows are each at most 10 um wide. A band across the north edge holds the merge, the packetizer, the register block and the crossings. Pixel pins lie on the south edge, and the PPI, register and scan pins on the north edge.
+The die is about twice as tall as wide. Slices sit in mirrored pairs on either side of a central vertical channel: ``u_slice0`` (MY) and ``u_slice1`` (R0) at the bottom near the ``clk_core`` entry, ``u_slice2`` (R180) and ``u_slice3`` (MX) at the top. The upper row is mirrored about the x axis as well, so that the north edge of every slice faces the channel between the rows. The channel between the columns and the channel between the rows are each at most 10 um wide. The spine fills both channels and a band across the north edge. Pixel pins lie on the south edge, and the PPI, register and scan pins on the north edge.
 
-In a slice, the three line-buffer SRAMs stand in a column along the outer edge with their pins facing the logic, and the FIFO SRAM sits beside the spine-facing edge next to the merge port. Every slice pin lies on the spine-facing edge. The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7 and crosses the slices only on M7. The top grid has straps on M7, M8 and M9, and power enters on M9 from a bump array.
+In a slice, the three line-buffer SRAMs stand in a column along the outer edge with their pins facing the logic, and the FIFO SRAM sits beside the spine-facing edge at the north end. Every slice port faces the spine. The segment port (``seg_``, 107 pins) lies on the north edge on M5, beside the FIFO, and faces the merge in the channel between the rows. All other ports lie on the spine-facing edge on M4, from south to north scan, rate control, pixels, reset and clock, so that every slice's clock pin lies beside the channel between the rows. The slice routes on M1 to M6 and has its supply pins on M6. The top routes signals up to M7 and crosses the slices only on M7. The top grid has straps on M7, M8 and M9, and power enters on M9 from a bump array.
 
 The outline follows from the measured slice. With 128 contexts, the placed slice holds 5,557 um2 of cells, taps and SRAMs, of which the four SRAMs take 2,809 um2. At 53% utilization the slice core needs 10,485 um2, which at 1:2 gives 72.414 x 144.72 um. The rows keep 1.08 um from each edge, so the slice is 74.574 x 146.88 um. The column of three line-buffer SRAMs (3 x 42.0 um plus two gaps) fits its height.
 
@@ -439,7 +441,7 @@ The outline follows from the measured slice. With 128 contexts, the placed slice
      - height over width
      - 2.06
 
-The north band holds the merge, the packetizer, the register block and the crossings. The spine's core-domain logic for the pixel input and the rate controllers sits in the central channel, next to the slice ports.
+The merge sits where the channels cross, between the four segment ports, and the pixel input and the rate controllers sit in the central channel next to the slice ports. The north band holds the packetizer, the packet FIFO, the register block and the crossings. Only the merged stream, the settings and the register traffic run between the crossing and the band. An earlier floorplan put every slice port on the spine-facing edge and the merge in the band, and its global route overflowed at the mouth of the upper channel into the band (the design review record, third review).
 
 Budgets
 -------

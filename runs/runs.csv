@@ -27,3 +27,13 @@ top_ir_before,csitx,signoff,,,,,0,,"static drop VDD 4.81% (33.6 mV at u_slice0) 
 top_ir_after,csitx,eco,,,,,0,,"staggered bump array (40 um a rail, 16 um pads as ten points each), M8 at 10 um a net, M7 at 5.4 um a net over the slices: drop VDD 0.65% (4.55 mV) and VSS 0.88% (6.15 mV); power 90.0 mW; routing and grid pass"
 signoff_slice_2,slice,sign-off,0.075,0.000,0.0086,0,0,2790,SIGNOFF PASS with 28 checks; IR drop 0.53%; power 21.4 mW
 signoff_csitx_2,csitx,sign-off,0.249,0.000,0.0085,,0,2918,SIGNOFF PASS with 29 checks; IR drop 0.88%; power 90.0 mW; flat setup +62.9 ps
+top_route_A,csitx,global route,,,,13937,,,"region for the lower fetch units' registers between the rows; worst gcell 164%; dropped"
+top_route_D,csitx,global route,,,,36409,,,"regions holding whole units; placer sets regions apart, wire length 1.4 times; dropped"
+top_route_F,csitx,global route,,,,2818,,,"segment port at the north end of the spine-facing edge; worst gcell 122%; dropped"
+top_route_I,csitx,global route,,,,473,,,"segment port on the slice's north edge; worst gcell 110%"
+top_route_N,csitx,global route,,,,0,,,"I with the upper row mirrored about x: all segment ports face the channel between the rows; channel 10.008 um, corrected"
+top_route_P1,csitx,global route,,,,2,,,"N with channels at most 10 um, density 0.65; edges over the adjusted capacity keep free tracks"
+top_route_V,csitx,global route,,,,2183,,,"segment port back on the spine-facing edge with the upper row mirrored; merge stays up the channel; dropped"
+top_29b0054,csitx,eco,0.1995,0.000,0.0052,0,0,2726,"clock pins at the slices' north end: 0 overflow at the first and last global route; slice pins reached at 112.6 to 112.9 ps; flat setup +29.3 ps"
+signoff_slice_3,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,SIGNOFF PASS with 28 checks; IR drop 0.39%; power 21.4 mW
+signoff_csitx_3,csitx,sign-off,0.2077,0.000,0.0038,0,0,2726,SIGNOFF PASS with 29 checks; IR drop 0.88%; power 89.6 mW; flat setup +29.3 ps

@@ -1,30 +1,31 @@
 name,figure,value
 csitx,bench_cycles,35483
 csitx,bench_pixels_per_cycle,3.973
-csitx,cell_area_um2,2939.91
+csitx,cell_area_um2,2726.37
 csitx,core_area_um2,52763.8
 csitx,die_area_um2,54938.3
+csitx,die_aspect,2.05594
 csitx,excepted_endpoints,656
 csitx,exceptions,20
-csitx,hold_slack_ns,0.008482
+csitx,hold_slack_ns,0.003808
 csitx,max_delays_ns,1.111
 csitx,period_ns,1.111
-csitx,power_mw,90.0131
-csitx,setup_slack_ns,0.24924
-csitx,synth_cells,10870
+csitx,power_mw,89.5624
+csitx,setup_slack_ns,0.207668
+csitx,synth_cells,10873
 csitx,timed_endpoints,17645
-csitx,wire_length_um,183339
+csitx,wire_length_um,120968
 slice,bench_cycles,35483
 slice,bench_pixels_per_cycle,3.973
-slice,cell_area_um2,2789.61
+slice,cell_area_um2,2771.15
 slice,core_area_um2,10479.8
 slice,die_area_um2,10953.4
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,0.008618
+slice,hold_slack_ns,0.008372
 slice,period_ns,1.111
-slice,power_mw,21.4333
-slice,setup_slack_ns,0.075336
+slice,power_mw,21.4071
+slice,setup_slack_ns,0.047496
 slice,synth_cells,12053
 slice,timed_endpoints,22586
-slice,wire_length_um,94122.4
+slice,wire_length_um,87677.5

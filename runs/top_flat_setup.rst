@@ -67,3 +67,34 @@ slice alone, and shift gives the same hold figures. The top alone, timed with th
 
 The same script, given ``FLAT_SKEW_PS=20`` on make's command line, reported
 ``FAIL core skew across both levels 39.2 ps, at most 20 ps`` on the final run and exited with 1.
+
+Margin dropped with the new floorplan
+-------------------------------------
+
+With every segment port facing the channel between the rows (``runs/top_routing.rst``), the configuration
+paths no longer cross a crowded channel, and the top's repair runs without a setup margin. The layout of
+commit 29b0054, timed flat after its ECO round:
+
+.. list-table:: Flat timing, func, commit 29b0054
+   :header-rows: 1
+
+   * - Run
+     - Setup SS, ps
+     - TNS SS, ns
+     - Hold SS / FF, ps
+     - Insertion max, ps
+     - Core skew, ps
+     - Router violations
+   * - margin 0
+     - +29.3
+     - 0
+     - +27.1 / +8.5
+     - 348.5
+     - 39.9
+     - 0
+
+The worst setup path lies inside the slices (``u_context.s3_residual``, +29.3 ps in all four). The top alone,
+timed with the slice views after its ECO round, keeps +199.5 ps of setup, so no top path needs a margin. The
+top's tree reaches the slice clock pins at 112.6 to 112.9 ps at the slow corner, within the 143 ps of the
+partition constraints, and the budget table with the committed budgets passes. Shift gives +712.7 ps of
+setup and +26.6 / +4.5 ps of hold.

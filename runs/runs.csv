@@ -37,3 +37,6 @@ top_route_V,csitx,global route,,,,2183,,,"segment port back on the spine-facing 
 top_29b0054,csitx,eco,0.1995,0.000,0.0052,0,0,2726,"clock pins at the slices' north end: 0 overflow at the first and last global route; slice pins reached at 112.6 to 112.9 ps; flat setup +29.3 ps"
 signoff_slice_3,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,SIGNOFF PASS with 28 checks; IR drop 0.39%; power 21.4 mW
 signoff_csitx_3,csitx,sign-off,0.2077,0.000,0.0038,0,0,2726,SIGNOFF PASS with 29 checks; IR drop 0.88%; power 89.6 mW; flat setup +29.3 ps
+release_slice,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,"--release at 0bebda3: SIGNOFF PASS with 29 checks, record 16 of 16"
+release_csitx,csitx,sign-off,0.2077,0.000,0.0038,0,0,2726,"--release at 0bebda3: SIGNOFF PASS with 30 checks, record 18 of 18"
+make_signoff_2,both,sign-off,0.0293,0.000,0.0045,0,0,,"fresh clone of 0bebda3: 10 passed, 0 failed in 43.7 min; flat figures as the build"

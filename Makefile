@@ -234,3 +234,24 @@ budget-check:
 
 clean:
 	rm -rf $(BUILD_DIR)/slice $(BUILD_DIR)/csitx $(BUILD_DIR)/csitx-box $(CI_DIR)
+
+# Release 1.0, the base of release 1.1's functional ECO
+# The committed files of the release commit are unpacked from this clone's history into a folder of their own and
+# built there, in a build folder of their own, with the same content stamps; a clone without that commit fails here.
+# The base gives the routed top after its ECO round, the released slice's views and the release's hand-off.
+BASE_COMMIT = 0bebda314018ba3db5d354373b1efb8b7406a4e2
+BASE_DIR = $(BUILD_DIR)/base_1_0
+BASE_SRC = $(BASE_DIR)/src
+BASE_BUILD = $(BASE_DIR)/build
+BASE_SLICE = $(BASE_BUILD)/slice/results/asap7/slice/base
+BASE_ECO = $(BASE_BUILD)/csitx/eco
+.PHONY: base
+$(BASE_SRC)/Makefile:
+	@git -C $(PROJECT_DIR) cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "base: FAIL, release commit $(BASE_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git -C $(PROJECT_DIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+base: $(BASE_SRC)/Makefile
+	$(MAKE) --no-print-directory -C $(BASE_SRC) BUILD_DIR=$(BASE_BUILD) THREADS=$(THREADS) \
+	  eco-slice views-slice eco-csitx $(BASE_ECO)/csitx.lef

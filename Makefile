@@ -255,3 +255,21 @@ $(BASE_SRC)/Makefile:
 base: $(BASE_SRC)/Makefile
 	$(MAKE) --no-print-directory -C $(BASE_SRC) BUILD_DIR=$(BASE_BUILD) THREADS=$(THREADS) \
 	  eco-slice views-slice eco-csitx $(BASE_ECO)/csitx.lef
+
+# Flat timing on a partition constraint set that assumes too little insertion
+# A copy of the slice's SDC assumes 100 ps at the slice clock pin, less than the top's tree gives, and flat timing
+# must fail on the insertion to the slice pins.
+LATENCY_CASES = $(BUILD_DIR)/csitx/flat_latency
+.PHONY: test-flat-latency
+test-flat-latency:
+	rm -rf $(LATENCY_CASES)
+	mkdir -p $(LATENCY_CASES)
+	sed 's/^set_clock_latency -source [0-9.]* \[get_clocks clk_core\]$$/set_clock_latency -source 100 [get_clocks clk_core]/' \
+	  $(SLICE_SDC) > $(LATENCY_CASES)/slice.sdc
+	@grep -q "^set_clock_latency -source 100 " $(LATENCY_CASES)/slice.sdc || { echo "the copy does not assume 100 ps"; exit 1; }
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARTITION_SDC=$(LATENCY_CASES)/slice.sdc \
+	  FLAT_DIR=$(LATENCY_CASES)/logs > $(LATENCY_CASES)/flat_timing.log 2>&1; \
+	then echo "the copy assuming 100 ps passed flat timing"; exit 1; fi
+	@grep "assume\|insertion to u_slice" $(LATENCY_CASES)/flat_timing.log
+	@grep -q "FAIL.*insertion to u_slice.*/clk_core" $(LATENCY_CASES)/flat_timing.log || \
+	  { echo "the copy assuming 100 ps failed for another reason"; exit 1; }

@@ -262,9 +262,16 @@ HANDOFF_NOTE_SPEF = The kit has one set of extraction rules, so the slow and fas
   extraction of the layout after its ECO round. Each corner gets its own file so that a flow which reads one per \
   corner finds it.
 
+# Sources of the views
+# A release that reuses the slice of an earlier one names other folders here.
+HANDOFF_SLICE_ECO ?= $(slice_ECO)
+HANDOFF_SLICE_VIEWS ?= $(slice_RESULTS)
+HANDOFF_TOP_ECO ?= $(csitx_ECO)
+HANDOFF_TOP_VIEWS ?= $(csitx_RESULTS)
+
 .PHONY: handoff
-handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(slice_RESULTS)/csitx_slice.lef \
-  $(csitx_RESULTS)/csitx.lef
+handoff: $(HANDOFF_SLICE_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/csitx.lef \
+  $(HANDOFF_SLICE_VIEWS)/csitx_slice.lef $(HANDOFF_TOP_VIEWS)/csitx_slow.lib
 	@rm -rf $(HANDOFF_SDC_DIR)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	$(call resolve_sdc,slice,csitx_slice,$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF),$(SLICE_SDC),$(SLICE_SDC),)
@@ -274,9 +281,9 @@ handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(
 	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/slice --title "Encoder slice hand-off" \
 	  --note "$(HANDOFF_NOTE_SLICE)" --note "$(HANDOFF_NOTE_SDC)" --note "$(HANDOFF_NOTE_SLICE_SDC)" \
 	  --note "$(HANDOFF_NOTE_SPEF)" \
-	  csitx_slice.gds=$(slice_ECO)/7_eco.gds csitx_slice.lef=$(slice_RESULTS)/csitx_slice.lef \
-	  csitx_slice_slow.lib=$(slice_RESULTS)/csitx_slice_slow.lib csitx_slice_typ.lib=$(slice_RESULTS)/csitx_slice_typ.lib \
-	  csitx_slice_fast.lib=$(slice_RESULTS)/csitx_slice_fast.lib csitx_slice.v=$(FLAT_SLICE_NETLIST) \
+	  csitx_slice.gds=$(HANDOFF_SLICE_ECO)/7_eco.gds csitx_slice.lef=$(HANDOFF_SLICE_VIEWS)/csitx_slice.lef \
+	  csitx_slice_slow.lib=$(HANDOFF_SLICE_VIEWS)/csitx_slice_slow.lib csitx_slice_typ.lib=$(HANDOFF_SLICE_VIEWS)/csitx_slice_typ.lib \
+	  csitx_slice_fast.lib=$(HANDOFF_SLICE_VIEWS)/csitx_slice_fast.lib csitx_slice.v=$(FLAT_SLICE_NETLIST) \
 	  $(foreach corner,$(HANDOFF_CORNERS),csitx_slice_$(corner).spef=$(FLAT_SLICE_SPEF)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    csitx_slice_$(mode)_$(corner).sdc=$(HANDOFF_SDC_DIR)/csitx_slice_$(mode)_$(corner).sdc)) \
@@ -285,9 +292,9 @@ handoff: $(slice_ECO)/7_eco.gds $(csitx_ECO)/7_eco.gds $(csitx_ECO)/csitx.lef $(
 	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/csitx --title "Transmitter top hand-off" \
 	  --note "$(HANDOFF_NOTE_CSITX)" --note "$(HANDOFF_NOTE_SDC)" --note "$(HANDOFF_NOTE_CSITX_SDC)" \
 	  --note "$(HANDOFF_NOTE_SPEF)" \
-	  csitx.gds=$(csitx_ECO)/7_eco.gds csitx.lef=$(csitx_ECO)/csitx.lef csitx.v=$(FLAT_TOP_NETLIST) \
-	  csitx_slow.lib=$(csitx_RESULTS)/csitx_slow.lib csitx_typ.lib=$(csitx_RESULTS)/csitx_typ.lib \
-	  csitx_fast.lib=$(csitx_RESULTS)/csitx_fast.lib \
+	  csitx.gds=$(HANDOFF_TOP_ECO)/7_eco.gds csitx.lef=$(HANDOFF_TOP_ECO)/csitx.lef csitx.v=$(FLAT_TOP_NETLIST) \
+	  csitx_slow.lib=$(HANDOFF_TOP_VIEWS)/csitx_slow.lib csitx_typ.lib=$(HANDOFF_TOP_VIEWS)/csitx_typ.lib \
+	  csitx_fast.lib=$(HANDOFF_TOP_VIEWS)/csitx_fast.lib \
 	  $(foreach corner,$(HANDOFF_CORNERS),csitx_$(corner).spef=$(FLAT_TOP_SPEF)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    csitx_$(mode)_$(corner).sdc=$(HANDOFF_SDC_DIR)/csitx_$(mode)_$(corner).sdc))
@@ -338,8 +345,9 @@ test-check-floorplan:
 # Both netlists after the ECO round are linked, each slice instance reads the slice's parasitics under its path, and
 # every mode and corner runs in a session of its own. FLAT_SOURCE=handoff takes the netlists, parasitics and resolved
 # SDCs from the hand-off folder instead, once both of its levels match their manifests, and keeps its logs in a
-# folder of their own. A limit given on make's command line replaces its default.
-FLAT_DIR = $(BUILD_DIR)/csitx/flat
+# folder of their own. A limit given on make's command line replaces its default. The insertion to each slice's clock
+# pin is held to the source latency that the partition constraints assume, read from them.
+FLAT_DIR ?= $(BUILD_DIR)/csitx/flat
 FLAT_SOURCE ?= build
 FLAT_HANDOFF_DIR ?= $(HANDOFF_DIR)
 FLAT_LOGS = $(if $(filter handoff,$(FLAT_SOURCE)),$(FLAT_DIR)/handoff,$(FLAT_DIR))
@@ -348,7 +356,7 @@ FLAT_CORNERS ?= slow fast
 FLAT_SETUP_PS ?= 0
 FLAT_HOLD_PS ?= 0
 FLAT_INSERTION_PS ?= 600
-FLAT_TOP_INSERTION_PS ?= 300
+FLAT_PARTITION_SDC ?= $(SLICE_SDC)
 FLAT_SKEW_PS ?= 100
 flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -358,10 +366,10 @@ FLAT_LIBS_fast = $(call flat_libs,FF)
 FLAT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 FLAT_SDC_func = $(PROJECT_DIR)/constraints/csitx_func.sdc $(PROJECT_DIR)/constraints/csitx.sdc
 FLAT_SDC_shift = $(PROJECT_DIR)/constraints/csitx_shift.sdc $(PROJECT_DIR)/constraints/csitx.sdc
-FLAT_TOP_NETLIST = $(csitx_ECO)/7_eco.v
-FLAT_TOP_SPEF = $(csitx_ECO)/7_eco.spef
-FLAT_SLICE_NETLIST = $(slice_ECO)/7_eco.v
-FLAT_SLICE_SPEF = $(slice_ECO)/7_eco.spef
+FLAT_TOP_NETLIST ?= $(csitx_ECO)/7_eco.v
+FLAT_TOP_SPEF ?= $(csitx_ECO)/7_eco.spef
+FLAT_SLICE_NETLIST ?= $(slice_ECO)/7_eco.v
+FLAT_SLICE_SPEF ?= $(slice_ECO)/7_eco.spef
 FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 
 .PHONY: flat-timing flat-timing-handoff
@@ -394,7 +402,7 @@ flat-timing:
 	      FLAT_TOP_NETLIST=$$top_netlist FLAT_TOP_SPEF=$$top_spef \
 	      FLAT_SLICE_NETLIST=$$slice_netlist FLAT_SLICE_SPEF=$$slice_spef \
 	      FLAT_SLICES="$(FLAT_SLICES)" FLAT_SETUP_PS=$(FLAT_SETUP_PS) FLAT_HOLD_PS=$(FLAT_HOLD_PS) \
-	      FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_TOP_INSERTION_PS=$(FLAT_TOP_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
+	      FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
 	      $(PNR_CMD) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_LOGS)/$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^flat timing: (pass|FAIL|PASS|info)|^flat timing: clk_core" $(FLAT_LOGS)/$${mode}_$$corner.log; \

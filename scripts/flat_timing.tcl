@@ -114,8 +114,29 @@ dict for {part entries} $sinks {
 }
 set all [lsort -real -index 0 $all]
 
+# Read the insertion that the partition constraints assume
+# The slice's SDC gives it as the source latency of clk_core, and the top's tree must reach each slice within it.
+set partition_sdc [setting FLAT_PARTITION_SDC]
+if {![file readable $partition_sdc]} {
+  puts "flat timing: FAIL, cannot read $partition_sdc"
+  exit 2
+}
+set handle [open $partition_sdc]
+set latencies {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*set_clock_latency\s+-source\s+([0-9.]+)\s+\[get_clocks clk_core\]\s*$} $line -> value]} {
+    lappend latencies $value
+  }
+}
+close $handle
+if {[llength $latencies] != 1} {
+  puts "flat timing: FAIL, $partition_sdc gives [llength $latencies] source latencies of clk_core, not one"
+  exit 2
+}
+set top_limit [lindex $latencies 0]
+puts "flat timing: info: the partition constraints assume $top_limit ps of insertion to the slice clock pin"
+
 # Check insertion and core skew across both levels
-set top_limit [setting FLAT_TOP_INSERTION_PS]
 foreach slice $slices {
   judge "insertion to $slice/clk_core" [get_property [get_pins $slice/clk_core] arrival_max_rise] max $top_limit
 }

@@ -273,3 +273,29 @@ test-flat-latency:
 	@grep "assume\|insertion to u_slice" $(LATENCY_CASES)/flat_timing.log
 	@grep -q "FAIL.*insertion to u_slice.*/clk_core" $(LATENCY_CASES)/flat_timing.log || \
 	  { echo "the copy assuming 100 ps failed for another reason"; exit 1; }
+
+# Release 1.1 sources
+# The spine's fixes and their test cases are a patch on a copy of the frozen RTL and bench, so that the frozen
+# design still rebuilds release 1.0. designs/csitx_1_1.json lists the files of the copy.
+RELEASE_PATCH = $(PROJECT_DIR)/eco/release_1_1.patch
+RELEASE_DIR = $(BUILD_DIR)/release_1_1
+RELEASE_SRC = $(RELEASE_DIR)/src
+RELEASE_FILES = $(call design_files,csitx_1_1)
+$(RELEASE_DIR)/stamps/sources: $(RELEASE_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*/*.sv) FORCE
+	$(call write_stamp)
+
+$(RELEASE_SRC)/applied: $(RELEASE_DIR)/stamps/sources
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(RELEASE_SRC)/
+	patch -p1 -s -d $(RELEASE_SRC) < $(RELEASE_PATCH)
+	touch $@
+
+$(RELEASE_FILES): $(RELEASE_SRC)/applied ;
+
+.PHONY: release-sources
+release-sources: $(RELEASE_SRC)/applied
+
+# Release 1.1 synthesis
+# The top with the slice as the released block, as the reference of the ECO and of its equivalence check.
+$(eval $(call synthesis_rules,csitx_1_1,csitx,$(RELEASE_FILES),$(CSITX_SDC),csitx_slice,$(BASE_SLICE)/csitx_slice_slow.lib))

@@ -299,3 +299,77 @@ release-sources: $(RELEASE_SRC)/applied
 # Release 1.1 synthesis
 # The top with the slice as the released block, as the reference of the ECO and of its equivalence check.
 $(eval $(call synthesis_rules,csitx_1_1,csitx,$(RELEASE_FILES),$(CSITX_SDC),csitx_slice,$(BASE_SLICE)/csitx_slice_slow.lib))
+
+# Release 1.1 netlist patch
+# The committed patch must be the one that the generator writes from the release's synthesis, so a stale patch fails.
+RELEASE_NETLIST_PATCH = $(PROJECT_DIR)/eco/release_1_1_netlist.tcl
+RELEASE_CONES = $(PROJECT_DIR)/eco/release_1_1.cones
+RELEASE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(BASE_SLICE)/csitx_slice.lef
+release_patch = python3 $(PROJECT_DIR)/scripts/eco_cones.py --netlist $(BUILD_DIR)/csitx_1_1/synth.v \
+  --base $(BASE_ECO)/7_eco.v --top csitx --lef $(RELEASE_LEFS) --cones $(RELEASE_CONES) --prefix eco11_ --output $(1)
+.PHONY: release-patch check-release-patch
+release-patch: $(BUILD_DIR)/csitx_1_1/synth.v $(BASE_ECO)/7_eco.odb
+	$(call release_patch,$(RELEASE_NETLIST_PATCH))
+
+check-release-patch: $(BUILD_DIR)/csitx_1_1/synth.v $(BASE_ECO)/7_eco.odb
+	@mkdir -p $(RELEASE_DIR)
+	$(call release_patch,$(RELEASE_DIR)/netlist_patch.tcl)
+	@cmp -s $(RELEASE_DIR)/netlist_patch.tcl $(RELEASE_NETLIST_PATCH) || \
+	  { echo "release patch: FAIL, eco/release_1_1_netlist.tcl differs from the one generated now (make release-patch)"; exit 1; }
+	@echo "release patch: eco/release_1_1_netlist.tcl matches the release's synthesis"
+
+# Base views
+# The base's own make call is cheap when nothing changed, and touches a view only when it rebuilds it.
+$(BASE_ECO)/7_eco.odb $(BASE_ECO)/7_eco.v $(BASE_ECO)/7_eco.def $(BASE_ECO)/7_eco.spef $(BASE_ECO)/csitx.lef: $(BASE_SRC)/Makefile FORCE
+	@$(MAKE) --no-print-directory base
+
+# Release 1.1 ECO on the routed top of release 1.0
+# The patch stage adds the new cones, sweeps the dead ones, places, stitches, routes and fills; the ECO rounds
+# then repair timing and hold on the patched layout. The slice's views are the released ones.
+RELEASE_ECO = $(RELEASE_DIR)/eco
+RELEASE_ORFS = cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/csitx/config.mk WORK_HOME=$(RELEASE_DIR)/work FLOW_VARIANT=base \
+  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BASE_BUILD) FLOW_SDC=$(BASE_BUILD)/csitx/layout.sdc OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+$(RELEASE_ECO)/7_patch.odb: $(BASE_ECO)/7_eco.odb $(RELEASE_NETLIST_PATCH) $(PROJECT_DIR)/flow/scripts/eco_patch.tcl
+	@$(MAKE) --no-print-directory check-release-patch
+	@mkdir -p $(RELEASE_ECO)
+	@echo "patch: release 1.1, log in $(RELEASE_ECO)/7_patch.log"
+	@$(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=7_patch \
+	  LOG_DIR=$(RELEASE_ECO) REPORTS_DIR=$(RELEASE_ECO) OBJECTS_DIR=$(RELEASE_ECO)/objects ECO_DIR=$(RELEASE_ECO) \
+	  PATCH_BASE_DB=$(BASE_ECO)/7_eco.odb PATCH_FILE=$(RELEASE_NETLIST_PATCH) > /dev/null \
+	  || { tail -30 $(RELEASE_ECO)/7_patch.log; exit 1; }
+	@grep -E "^patch: ([0-9]|.*routing violations|.*nets to route|stitch)" $(RELEASE_ECO)/7_patch.log
+
+$(RELEASE_ECO)/7_eco.odb: $(RELEASE_ECO)/7_patch.odb $(PROJECT_DIR)/flow/scripts/eco.tcl
+	@echo "eco: release 1.1, log in $(RELEASE_ECO)/7_eco.log"
+	@$(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  LOG_DIR=$(RELEASE_ECO) REPORTS_DIR=$(RELEASE_ECO) OBJECTS_DIR=$(RELEASE_ECO)/objects ECO_DIR=$(RELEASE_ECO) \
+	  ECO_DB=$(RELEASE_ECO)/7_patch.odb ECO_SPEF=$(RELEASE_ECO)/7_patch.spef ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
+	  || { tail -30 $(RELEASE_ECO)/7_eco.log; exit 1; }
+	@grep "^eco:" $(RELEASE_ECO)/7_eco.log
+
+$(RELEASE_ECO)/7_eco.gds: $(RELEASE_ECO)/7_eco.odb
+	rm -rf $(RELEASE_ECO)/gds
+	mkdir -p $(RELEASE_ECO)/gds
+	cp $(RELEASE_ECO)/7_eco.def $(RELEASE_ECO)/gds/6_final.def
+	$(RELEASE_ORFS) RESULTS_DIR=$(RELEASE_ECO)/gds OBJECTS_DIR=$(RELEASE_ECO)/gds LOG_DIR=$(RELEASE_ECO)/gds \
+	  ADDITIONAL_GDS="$(BASE_BUILD)/slice/eco/7_eco.gds" do-klayout_tech do-klayout do-gds-merged > $(RELEASE_ECO)/merge.log 2>&1 \
+	  || { tail -20 $(RELEASE_ECO)/merge.log; exit 1; }
+	cp $(RELEASE_ECO)/gds/6_1_merged.gds $@
+
+$(RELEASE_ECO)/csitx.lef: $(RELEASE_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write_lef.tcl
+	LEF_SOURCE=$< LEF_TARGET=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_lef.tcl > $(RELEASE_ECO)/write_lef.log 2>&1
+
+.PHONY: release-eco
+release-eco: $(RELEASE_ECO)/7_eco.gds $(RELEASE_ECO)/csitx.lef
+
+# Equivalence of the release 1.1 top with its RTL
+# The slice is compared at its pins through its Liberty view, so only the spine's RTL is read. Scan is held off and
+# the chain outputs are left out, as at the slice.
+RELEASE_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE_FILES))
+.PHONY: equiv-release
+equiv-release: $(RELEASE_ECO)/7_eco.odb $(BUILD_DIR)/csitx_1_1/synth.v
+	$(call equiv_check,$(RELEASE_DIR)/equiv,csitx,$(RELEASE_ECO)/7_eco.v,$(BASE_BUILD)/csitx/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(BASE_SLICE)/csitx_slice_slow.lib,$(RELEASE_SPINE_FILES))

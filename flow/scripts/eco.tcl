@@ -157,6 +157,15 @@ proc repair_round {round found} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "eco: round $round: $added cells added, $removed removed, [expr {[llength $changed] - $added}] resized or moved, [dict size $touched] nets to route again"
+
+  # List what the round changed, for the comparison with the base
+  set list [open $eco_dir/7_eco_changes.txt a]
+  foreach name $changed { puts $list "cell $name" }
+  foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} { puts $list "removed $name" }
+  }
+  foreach name [dict keys $touched] { puts $list "net $name" }
+  close $list
   step "round $round: legalize"
 
   # Route the touched nets
@@ -193,8 +202,9 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 step "report violations"
 
-# Start from the routed parasitics
+# Start from the routed parasitics and an empty list of changes
 file copy -force $::env(ECO_SPEF) $eco_dir/7_eco.spef
+close [open $eco_dir/7_eco_changes.txt w]
 
 # Repair in rounds until nothing is left
 # The router moves untouched neighbours to make way, and a long detour can break a limit again.

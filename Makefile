@@ -373,3 +373,29 @@ RELEASE_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix
 .PHONY: equiv-release
 equiv-release: $(RELEASE_ECO)/7_eco.odb $(BUILD_DIR)/csitx_1_1/synth.v
 	$(call equiv_check,$(RELEASE_DIR)/equiv,csitx,$(RELEASE_ECO)/7_eco.v,$(BASE_BUILD)/csitx/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(BASE_SLICE)/csitx_slice_slow.lib,$(RELEASE_SPINE_FILES))
+
+# Changes of the release 1.1 ECO
+# Every cell and net that differs from the base must be listed by the patch or by its repair rounds, and the top's
+# abstract must equal the base's.
+.PHONY: release-report
+release-report: $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/csitx.lef $(BASE_ECO)/7_eco.def $(BASE_ECO)/csitx.lef
+	python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE_ECO)/7_eco.def --eco $(RELEASE_ECO)/7_eco.def \
+	  --changes $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_eco_changes.txt --report $(RELEASE_DIR)/changes.txt
+	@cmp -s $(BASE_ECO)/csitx.lef $(RELEASE_ECO)/csitx.lef || \
+	  { echo "eco report: FAIL, the top's LEF differs from release 1.0's"; diff $(BASE_ECO)/csitx.lef $(RELEASE_ECO)/csitx.lef | head -20; exit 1; }
+	@echo "eco report: the top's LEF equals release 1.0's (size, pins and obstructions)"
+
+# Change report on a broken copy
+# A copy of the ECO layout moves one cell that neither the patch nor its repair touched, and the report must fail on it.
+REPORT_CASES = $(RELEASE_DIR)/report_cases
+.PHONY: test-release-report
+test-release-report: $(RELEASE_ECO)/7_eco.odb $(BASE_ECO)/7_eco.def
+	python3 $(PROJECT_DIR)/tests/cases/eco_report/make_cases.py --def $(RELEASE_ECO)/7_eco.def \
+	  --changes $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_eco_changes.txt --folder $(REPORT_CASES)
+	@if python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE_ECO)/7_eco.def --eco $(REPORT_CASES)/cell_moved.def \
+	  --changes $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_eco_changes.txt --report $(REPORT_CASES)/changes.txt \
+	  > $(REPORT_CASES)/cell_moved.log 2>&1; then echo "cell_moved passed the change report"; exit 1; fi
+	@cat $(REPORT_CASES)/cell_moved.log
+	@grep -q "MISS  cell $$(cat $(REPORT_CASES)/cell_moved.txt) moved" $(REPORT_CASES)/cell_moved.log || \
+	  { echo "cell_moved failed for another reason"; exit 1; }
+	@grep -q "FAIL, 1 changes outside" $(REPORT_CASES)/cell_moved.log || { echo "cell_moved missed more than one change"; exit 1; }

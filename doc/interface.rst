@@ -209,8 +209,8 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses 
    * - 0x00
      - ID
      - read
-     - 0x43535801
-     - block identifier and revision
+     - 0x43535802
+     - block identifier and revision (revision 2 from release 1.1, 1 in release 1.0)
    * - 0x01
      - CONTROL
      - read, write
@@ -284,9 +284,21 @@ Where requests meet
    * - ``rst_reg_n`` during a transfer
      - the transfer is not acknowledged; the registers return to their defaults, the defaults are committed and taken at the next accepted frame start
    * - ``rst_core_n`` during a frame
-     - link restart: an open packet is completed with filler and a failing CRC, Frame End follows, and ``pix_ready`` rises once the restart is complete and the committed set has been taken again
-   * - ``rst_ppi_n`` during a burst
-     - the burst ends at once, the rest of the frame is dropped and counted in ``DROPPED``, and the next accepted frame starts clean
+     - link restart: an open packet is completed with filler and a failing CRC, Frame End follows, and ``pix_ready`` rises once the restart is complete. That frame is counted in ``DROPPED``. A frame whose Frame Start the PHY has not taken is discarded without a count, because the reset erases the core's record of accepted frames
+   * - ``rst_core_n`` while a set is committed or a commit is pending
+     - the core keeps its committed set through the reset, and a pending commit is taken at the first accepted frame start after it. Shadow writes during the reset do not reach the pending set
+   * - ``rst_ppi_n`` during a burst, or while a finished frame waits for the PHY
+     - the burst ends at once. Every accepted frame whose Frame End the PHY has not taken is dropped and counted in ``DROPPED``, and ``STATUS`` bit 5 is set. The next accepted frame starts clean
+   * - ``rst_core_n`` during the restart that a ``rst_ppi_n`` started
+     - the cut is counted in ``DROPPED`` once, whether the core reset comes before or after the core has counted it. The core learns of the PPI reset one ``clk_ppi`` cycle and three ``clk_core`` cycles after ``rst_ppi_n`` at most (under 7 ns at the nominal clocks), and a core reset before then can leave the frame uncounted
+   * - ``rst_ppi_n`` after ``rst_core_n``, before the PHY takes the restart's Frame End
+     - the frame that the PHY had open is counted in ``DROPPED`` once the PPI side has seen the core's request, at most three ``clk_ppi`` cycles after ``rst_core_n``, and the filler and the restart's Frame End stop with the PPI reset. A PPI reset before then can leave the frame uncounted
+   * - ``rst_core_n`` together with ``rst_reg_n``
+     - the core drops its set. The register block commits its defaults, and the core takes them at once, before ``pix_ready`` rises
+   * - ``rst_reg_n`` alone, then ``COMMIT`` before the next accepted frame start
+     - the defaults are still pending, so the ``COMMIT`` is ignored and ``COMMIT`` reads 1 until that frame start. Because ``CONTROL.enable`` is 0 after the reset, write ``COMMIT`` again after the first frame has started with the defaults
+   * - ``rst_core_n`` or ``rst_ppi_n`` just after an event
+     - the event still reaches ``STATUS``, ``FRAMES`` and ``DROPPED``. A Frame End taken by the PHY is counted in ``FRAMES`` even if ``rst_ppi_n`` follows within a cycle. The Frame End that closes a cut frame counts in ``FRAMES`` as well as in ``DROPPED``
    * - frame start in the first cycle that ``pix_ready`` is high after a reset
      - accepted, and coded from its first pixel
    * - register access in the first cycle after ``rst_reg_n`` is released
@@ -294,4 +306,4 @@ Where requests meet
    * - ``ppi_ready_hs`` in the first cycle after ``rst_ppi_n`` is released
      - ignored while ``ppi_request_hs`` is low
 
-Status events and counters cross into the register domain through synchronizers, so a read sees an event a few ``clk_reg`` cycles after it happened.
+Status events and counters cross into the register domain through synchronizers, so a read sees an event a few ``clk_reg`` cycles after it happened. Only ``rst_reg_n`` clears an event on its way, and an event within three cycles of its own clock after ``rst_reg_n`` is released can be lost with it. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while ``rst_core_n`` and ``rst_ppi_n`` are low too, so that the crossings and the core's set start cleared.

@@ -402,10 +402,12 @@ The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports res
 
 #. The core side enters restart when ``rst_core_n`` is asserted or when the PPI side requests it. In restart, the slices are held in reset, the merge and the FIFO's write pointer are cleared, ``pix_ready`` is low and pixels are discarded. The core side raises its restart request to the PPI side.
 #. A reset of the PPI domain ends any burst at once and raises the PPI side's own request, which the core side answers by entering restart.
-#. When the PPI side sees the core's request, it stops reading the FIFO. If a packet is open, it completes it at the length its header promised, with payload bytes of 0x00 and the inverted CRC, so that the CRC cannot match, and sets ``STATUS.packet_cut``. If a frame is open, it sends Frame End. It then clears its read pointer and answers with done.
+#. When the PPI side sees the core's request, it stops reading the FIFO. If a frame is open, it counts the frame as cut at once. If a packet is open, it completes it at the length its header promised, with payload bytes of 0x00 and the inverted CRC, so that the CRC cannot match, and sets ``STATUS.packet_cut``. If a frame is open, it sends Frame End. It then clears its read pointer and answers with done.
 #. The core side drops its request when it sees done, and the PPI side drops done when it sees the request fall. The core side leaves restart when it sees done fall. Both pointers are then zero.
 
-The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every frame in flight in the core (accepted at the input and not yet finished by the merge), which can be two, and sets ``STATUS.frame_cut``. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted.
+The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every accepted frame whose Frame End the PHY has not taken, and sets ``STATUS.frame_cut``. The merge keeps that count: the frames not yet retired, an open frame that is retired but whose Frame End is still to be pushed, and the Frame Ends pushed into the packet FIFO that the PHY has not yet taken. The PPI side counts the Frame Ends that the PHY takes in a two-bit Gray count, which the core synchronizes. Like the FIFO pointers, that count is cleared only in the restart, so a PPI reset never takes back a Frame End that was sent. A frame whose lines were all dropped sends nothing and leaves the count when the merge retires it. Frames of a line or two whose lines are cut short can leave several Frame Ends in the packet FIFO, so the count has room for seven. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted. A frame whose Frame Start had not reached the PHY is then discarded without a count. A core reset that meets a restart the PPI side asked for, before the core has counted the cut, counts it in the reset's first cycle, while the merge still holds its count.
+
+Status events cross to the register domain by a toggle handshake in ``spine_event_cdc``. Its source side is cleared by the register domain's reset, synchronized into the source domain, and not by the source domain's own reset, so an event launched or gathered just before a core or PPI reset still arrives. A register reset clears the counters anyway. For the same reason the three resets are asserted together at power-up.
 
 A reset of the register domain alone returns the registers to their defaults, commits the defaults and leaves the other domains running. Because ``CONTROL.enable`` defaults to 0, ``pix_ready`` then falls and no new frame starts until software enables the block again. A frame in progress is completed.
 
@@ -414,7 +416,7 @@ Configuration
 
 Software writes the shadow registers (``CONTROL`` bits other than ``enable``, ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER``) and then writes ``COMMIT``. The register block copies the shadow set into a holding register and requests the core to take it. The core takes the whole set at the next accepted frame start, and the settings that the PPI side needs (virtual channel, burst mode and delimiter) travel with that frame's Frame Start through the packet FIFO. Every frame therefore uses one consistent set. ``COMMIT`` reads 1 until the core has taken the set, and a commit written while one is pending is ignored.
 
-After a core reset the core holds no set, and ``pix_ready`` stays low until it has taken the committed set again, which the register block sends on its own. ``enable`` takes effect through a synchronizer without a commit.
+The core keeps its set through a core reset, since the set's flops have no reset, and a commit pending at the reset is taken at the first accepted frame start after it. Only a core reset that meets a register reset, seen in the core domain through a synchronizer, clears the set. The register block then commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The register block also resends its set whenever the core shows none. ``enable`` takes effect through a synchronizer without a commit.
 
 Floorplan
 ---------

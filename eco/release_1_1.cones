@@ -20,6 +20,9 @@ u_ppi_events.request*
 u_ppi_events.held_*
 u_ppi_events.pending_*
 
+group PPI reset during a restart's flush: the PPI side counts a cut frame as the flush begins
+u_packetizer.flush_seen*
+
 group Revision 2 in the ID register
 u_regs.reg_rdata[[]0]*
 u_regs.reg_rdata[[]1]*

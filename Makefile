@@ -9,7 +9,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: all cases model-test function-slice function-csitx ci check-placed-slice test-check-placed equiv-slice \
+.PHONY: all cases model-test function-slice function-csitx function-csitx-1-1 ci check-placed-slice test-check-placed equiv-slice \
   early-slice early-csitx scan-shift-slice scan-shift-csitx test-scan-shift four-state test-four-state signoff clean
 
 all: layout
@@ -28,10 +28,13 @@ function-slice:
 function-csitx:
 	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-function
 
+function-csitx-1-1: release-sources
+	$(SIGNOFF) run signoff/csitx_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-1-function
+
 # Continuous integration
 # Every stage runs in a build folder of its own, even after a failure, and the closing line counts them.
 CI_WORK = $(CI_DIR)/work
-CI_STAGES = model-test function-slice function-csitx synth-slice floorplan-slice place-slice check-placed-slice \
+CI_STAGES = model-test function-slice function-csitx function-csitx-1-1 synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -204,14 +207,17 @@ doc/csitx_pins.rst: $(csitx_ECO)/csitx.lef scripts/pin_table.py
 .PHONY: pictures
 pictures: doc/images/slice.png doc/images/csitx.png doc/images/csitx_congestion.png
 
-# Full rebuild and sign-off of both levels
-# Both levels are laid out and pass their ECO round. The sign-off command then judges the slice and the top, and
-# the project's own scripts run, the hand-off among them, which is timed flat again from its own folder. Every step
-# runs after a failure too, and the closing line counts them.
+# Full rebuild and sign-off
+# make signoff signs off the current release, 1.1, whose steps follow the release's ECO below. make signoff-1-0
+# lays out both levels of the frozen design and passes their ECO round. The sign-off command then judges the slice
+# and the top, and the project's own scripts run, the hand-off among them, which is timed flat again from its own
+# folder. Every step runs after a failure too, and the closing line counts them.
 SIGNOFF_STEPS = signoff-slice signoff-csitx flat-timing handoff flat-timing-handoff budget-check scan-shift-slice \
   scan-shift-csitx four-state check-targets
-.PHONY: signoff-slice signoff-csitx budget-check
-signoff: eco-slice eco-csitx
+.PHONY: signoff-1-0 signoff-slice signoff-csitx budget-check
+signoff: release-signoff
+
+signoff-1-0: eco-slice eco-csitx
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -256,35 +262,19 @@ base: $(BASE_SRC)/Makefile
 	$(MAKE) --no-print-directory -C $(BASE_SRC) BUILD_DIR=$(BASE_BUILD) THREADS=$(THREADS) \
 	  eco-slice views-slice eco-csitx $(BASE_ECO)/csitx.lef
 
-# Flat timing on a partition constraint set that assumes too little insertion
-# A copy of the slice's SDC assumes 100 ps at the slice clock pin, less than the top's tree gives, and flat timing
-# must fail on the insertion to the slice pins.
-LATENCY_CASES = $(BUILD_DIR)/csitx/flat_latency
-.PHONY: test-flat-latency
-test-flat-latency:
-	rm -rf $(LATENCY_CASES)
-	mkdir -p $(LATENCY_CASES)
-	sed 's/^set_clock_latency -source [0-9.]* \[get_clocks clk_core\]$$/set_clock_latency -source 100 [get_clocks clk_core]/' \
-	  $(SLICE_SDC) > $(LATENCY_CASES)/slice.sdc
-	@grep -q "^set_clock_latency -source 100 " $(LATENCY_CASES)/slice.sdc || { echo "the copy does not assume 100 ps"; exit 1; }
-	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARTITION_SDC=$(LATENCY_CASES)/slice.sdc \
-	  FLAT_DIR=$(LATENCY_CASES)/logs > $(LATENCY_CASES)/flat_timing.log 2>&1; \
-	then echo "the copy assuming 100 ps passed flat timing"; exit 1; fi
-	@grep "assume\|insertion to u_slice" $(LATENCY_CASES)/flat_timing.log
-	@grep -q "FAIL.*insertion to u_slice.*/clk_core" $(LATENCY_CASES)/flat_timing.log || \
-	  { echo "the copy assuming 100 ps failed for another reason"; exit 1; }
-
 # Release 1.1 sources
 # The spine's fixes and their test cases are a patch on a copy of the frozen RTL and bench, so that the frozen
 # design still rebuilds release 1.0. designs/csitx_1_1.json lists the files of the copy.
 RELEASE_PATCH = $(PROJECT_DIR)/eco/release_1_1.patch
+# The copy stands where the description names it, in the project's own build folder, even when BUILD_DIR is another.
 RELEASE_DIR = $(BUILD_DIR)/release_1_1
-RELEASE_SRC = $(RELEASE_DIR)/src
+RELEASE_SRC = $(PROJECT_DIR)/build/release_1_1/src
+RELEASE_STAMP = $(PROJECT_DIR)/build/release_1_1/stamps/sources
 RELEASE_FILES = $(call design_files,csitx_1_1)
-$(RELEASE_DIR)/stamps/sources: $(RELEASE_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*/*.sv) FORCE
+$(RELEASE_STAMP): $(RELEASE_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*/*.sv) FORCE
 	$(call write_stamp)
 
-$(RELEASE_SRC)/applied: $(RELEASE_DIR)/stamps/sources
+$(RELEASE_SRC)/applied: $(RELEASE_STAMP)
 	rm -rf $(RELEASE_SRC)
 	mkdir -p $(RELEASE_SRC)
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(RELEASE_SRC)/
@@ -372,7 +362,7 @@ release-eco: $(RELEASE_ECO)/7_eco.gds $(RELEASE_ECO)/csitx.lef
 RELEASE_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE_FILES))
 .PHONY: equiv-release
 equiv-release: $(RELEASE_ECO)/7_eco.odb $(BUILD_DIR)/csitx_1_1/synth.v
-	$(call equiv_check,$(RELEASE_DIR)/equiv,csitx,$(RELEASE_ECO)/7_eco.v,$(BASE_BUILD)/csitx/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(BASE_SLICE)/csitx_slice_slow.lib,$(RELEASE_SPINE_FILES))
+	$(call equiv_check,$(RELEASE_DIR)/equiv,csitx,$(RELEASE_ECO)/7_eco.v,$(BUILD_DIR)/csitx_1_1/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(BASE_SLICE)/csitx_slice_slow.lib,$(RELEASE_SPINE_FILES))
 
 # Changes of the release 1.1 ECO
 # Every cell and net that differs from the base must be listed by the patch or by its repair rounds, and the top's
@@ -399,3 +389,113 @@ test-release-report: $(RELEASE_ECO)/7_eco.odb $(BASE_ECO)/7_eco.def
 	@grep -q "MISS  cell $$(cat $(REPORT_CASES)/cell_moved.txt) moved" $(REPORT_CASES)/cell_moved.log || \
 	  { echo "cell_moved failed for another reason"; exit 1; }
 	@grep -q "FAIL, 1 changes outside" $(REPORT_CASES)/cell_moved.log || { echo "cell_moved missed more than one change"; exit 1; }
+
+# Flat timing on a partition constraint set that assumes too little insertion
+# A copy of the slice's SDC assumes 100 ps at the slice clock pin, less than the top's tree gives, and flat timing
+# must fail on the insertion to the slice pins.
+LATENCY_CASES = $(BUILD_DIR)/csitx/flat_latency
+.PHONY: test-flat-latency
+test-flat-latency:
+	rm -rf $(LATENCY_CASES)
+	mkdir -p $(LATENCY_CASES)
+	sed 's/^set_clock_latency -source [0-9.]* \[get_clocks clk_core\]$$/set_clock_latency -source 100 [get_clocks clk_core]/' \
+	  $(SLICE_SDC) > $(LATENCY_CASES)/slice.sdc
+	@grep -q "^set_clock_latency -source 100 " $(LATENCY_CASES)/slice.sdc || { echo "the copy does not assume 100 ps"; exit 1; }
+	@if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARTITION_SDC=$(LATENCY_CASES)/slice.sdc \
+	  FLAT_DIR=$(LATENCY_CASES)/logs > $(LATENCY_CASES)/flat_timing.log 2>&1; \
+	then echo "the copy assuming 100 ps passed flat timing"; exit 1; fi
+	@grep "assume\|insertion to u_slice" $(LATENCY_CASES)/flat_timing.log
+	@grep -q "FAIL.*insertion to u_slice.*/clk_core" $(LATENCY_CASES)/flat_timing.log || \
+	  { echo "the copy assuming 100 ps failed for another reason"; exit 1; }
+
+# Release 1.1 views of the top, one corner a session
+RELEASE_VIEWS = $(RELEASE_DIR)/views
+$(RELEASE_VIEWS)/csitx_slow.lib: $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
+	rm -rf $(RELEASE_VIEWS)
+	mkdir -p $(RELEASE_VIEWS)
+	cp $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/7_eco.spef $(RELEASE_VIEWS)/
+	for corner in fast typ slow; do \
+	  $(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RESULTS_DIR=$(RELEASE_VIEWS) LOG_DIR=$(RELEASE_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
+	done
+
+# Release 1.1 sign-off
+# The slice is release 1.0's, signed off from the base's build folder. The top is the ECO's. The project's own checks
+# read the same layouts: flat timing, the hand-off and flat timing on it, the budget table, scan shift, the four-state
+# run on the release's RTL and netlists, the targets, the equivalence of the ECO netlist and the change report.
+RELEASE_FLAT = FLAT_TOP_NETLIST=$(RELEASE_ECO)/7_eco.v FLAT_TOP_SPEF=$(RELEASE_ECO)/7_eco.spef \
+  FLAT_SLICE_NETLIST=$(BASE_BUILD)/slice/eco/7_eco.v FLAT_SLICE_SPEF=$(BASE_BUILD)/slice/eco/7_eco.spef
+RELEASE_HANDOFF = HANDOFF_DIR=$(RELEASE_DIR)/handoff HANDOFF_SLICE_ECO=$(BASE_BUILD)/slice/eco HANDOFF_SLICE_VIEWS=$(BASE_SLICE) \
+  HANDOFF_TOP_ECO=$(RELEASE_ECO) HANDOFF_TOP_VIEWS=$(RELEASE_VIEWS)
+RELEASE_TARGETS = python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(BASE_BUILD)/slice/eco/7_eco.def \
+  --slice-netlist $(BASE_BUILD)/slice/eco/7_eco.v --top-def $(RELEASE_ECO)/7_eco.def --top-netlist $(RELEASE_ECO)/7_eco.v \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(BASE_SLICE)/csitx_slice.lef \
+  --slice-limits $(PROJECT_DIR)/signoff/slice.limits.toml --top-limits $(PROJECT_DIR)/signoff/csitx.limits.toml
+RELEASE_STEPS = release-cases-1-0 release-report test-release-report equiv-release release-signoff-slice release-signoff-csitx \
+  release-flat-timing release-handoff release-flat-timing-handoff release-budget-check release-scan-shift \
+  release-four-state release-check-targets
+.PHONY: release-signoff $(RELEASE_STEPS)
+release-signoff: release-eco $(RELEASE_VIEWS)/csitx_slow.lib
+	@passed=0; failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "release signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "release signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release-signoff-slice: base
+	$(SIGNOFF) run signoff/slice.toml -D views=build/base_1_0/build -j $(THREADS) --out $(RELEASE_DIR)/signoff_slice
+
+release-signoff-csitx: release-eco
+	$(SIGNOFF) run signoff/csitx_1_1.toml -j $(THREADS) --out $(RELEASE_DIR)/signoff_csitx
+
+release-flat-timing: release-eco
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(RELEASE_DIR)/flat $(RELEASE_FLAT)
+
+release-handoff: release-eco $(RELEASE_VIEWS)/csitx_slow.lib
+	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF) $(RELEASE_FLAT)
+
+release-flat-timing-handoff:
+	$(MAKE) --no-print-directory flat-timing FLAT_SOURCE=handoff FLAT_HANDOFF_DIR=$(RELEASE_DIR)/handoff \
+	  FLAT_DIR=$(RELEASE_DIR)/flat
+
+release-budget-check: release-eco
+	$(MAKE) --no-print-directory budget-table BUDGET_STAGE=after BUDGET_RUN=release-1-1 BUDGET_DIR=$(RELEASE_DIR)/budget \
+	  BUDGET_TABLE=$(RELEASE_DIR)/budget_after.rst $(RELEASE_FLAT)
+
+release-scan-shift: release-eco
+	$(SCAN_SHIFT) --level csitx --netlist $(RELEASE_ECO)/7_eco.v $(BASE_BUILD)/slice/eco/7_eco.v \
+	  --folder $(RELEASE_DIR)/verif/scan_csitx
+
+release-four-state: release-eco
+	$(FOUR_STATE) --design csitx_1_1 --bench $(RELEASE_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(BASE_BUILD)/slice/eco/7_eco.v --csitx-netlist $(RELEASE_ECO)/7_eco.v \
+	  --folder $(RELEASE_DIR)/verif/four_state
+
+release-check-targets: release-eco
+	$(RELEASE_TARGETS)
+
+# Release 1.1 cases on the RTL of release 1.0
+# A copy of the project holds release 1.0's RTL and release 1.1's bench. The cases for the three faults must fail
+# there, and the bench's error lines are kept for the run record.
+CASES_1_0 = $(RELEASE_DIR)/cases_1_0
+.PHONY: release-cases-1-0
+release-cases-1-0: $(RELEASE_SRC)/applied
+	rm -rf $(CASES_1_0)
+	mkdir -p $(CASES_1_0)/project/tests
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/designs $(PROJECT_DIR)/signoff $(CASES_1_0)/project/
+	cp -r $(RELEASE_SRC)/tb $(CASES_1_0)/project/
+	ln -s $(PROJECT_DIR)/tests/cases $(CASES_1_0)/project/tests/cases
+	@if cd $(CASES_1_0)/project && $(SIGNOFF) run signoff/csitx.toml --only design,bench -j $(THREADS) \
+	  --out $(CASES_1_0)/out > $(CASES_1_0)/signoff.log 2>&1; then \
+	  echo "release cases: FAIL, the bench of release 1.1 passes on the RTL of release 1.0"; exit 1; fi
+	@grep -h "^ERROR" $(CASES_1_0)/out/bench/*.log | sort -k2 -n | tee $(CASES_1_0)/errors.txt
+	@for run in regs reset_core reset_ppi reset_reg; do \
+	  grep -q "^ERROR" $(CASES_1_0)/out/bench/run.test=$$run.log || { echo "release cases: FAIL, $$run passes on release 1.0"; exit 1; }; \
+	done
+	@for run in workload lossless lossy rate edges frames burst stall; do \
+	  ! grep -q "^ERROR" $(CASES_1_0)/out/bench/run.test=$$run.log || { echo "release cases: FAIL, $$run fails on release 1.0"; exit 1; }; \
+	done
+	@echo "release cases: the bench of release 1.1 fails on the RTL of release 1.0 in regs, reset_core, reset_ppi and reset_reg alone"

@@ -27,17 +27,19 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--platform", required=True, type=pathlib.Path)
     parser.add_argument("--folder", required=True, type=pathlib.Path)
+    parser.add_argument("--design", default="csitx", help="design description that lists the RTL")
+    parser.add_argument("--bench", type=pathlib.Path, default=BENCH)
     options = parser.parse_args()
     options.folder.mkdir(parents=True, exist_ok=True)
     models = kit_models(options.platform, options.folder)
 
     # Files of each run
     replaced = dict(entry.split("=", 1) for entry in options.replace)
-    rtl = [pathlib.Path(replaced.pop(path, PROJECT / path)) for path in design_files("csitx")]
+    rtl = [pathlib.Path(replaced.pop(path, PROJECT / path)) for path in design_files(options.design)]
     if replaced:
         print(f"four state: no RTL file {' '.join(replaced)} to replace")
         return 1
-    slice_only = {PROJECT / path for path in design_files("slice")} - {PROJECT / "rtl/clock_gate.sv"}
+    slice_only = {pathlib.Path(path).name for path in design_files("slice")} - {"clock_gate.sv"}
     failures = 0
     for run in options.runs:
         netlists = {"slice": [options.slice_netlist], "csitx": [options.csitx_netlist, options.slice_netlist]}
@@ -49,10 +51,14 @@ def main():
         if run == "rtl":
             files = rtl
         elif run == "slice":
-            files = [path for path in rtl if path not in slice_only] + needed
+            files = [path for path in rtl if path.name not in slice_only] + needed
         else:
             files = needed
-        files = [models, SRAM_MODEL, *[path.resolve() for path in files], BENCH]
+        if not options.bench.exists():
+            print(f"four state: {run}: FAIL, no bench {options.bench}")
+            failures += 1
+            continue
+        files = [models, SRAM_MODEL, *[path.resolve() for path in files], options.bench.resolve()]
 
         # Simulate and read the verdict
         print(f"four state: {run}: simulating, log in {options.folder / run}.log", flush=True)

@@ -3,10 +3,15 @@ include = "signoff/slice.limits.toml"
 name = "slice"
 design = "designs/slice.json"
 
+# Build folder
+# Release 1.1 signs off the slice of release 1.0 as built in its own folder (-D views=build/base_1_0/build).
+[vars]
+views = "build"
+
 [files]
-synth = "build/slice/synth.v"
-def = "build/slice/results/asap7/slice/base/6_final.def"
-gds = "build/slice/results/asap7/slice/base/6_final.gds"
+synth = "$views/slice/synth.v"
+def = "$views/slice/results/asap7/slice/base/6_final.def"
+gds = "$views/slice/results/asap7/slice/base/6_final.gds"
 
 # Modes
 [[mode]]

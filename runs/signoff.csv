@@ -15,6 +15,22 @@ csitx,setup_slack_ns,0.207668
 csitx,synth_cells,10873
 csitx,timed_endpoints,17645
 csitx,wire_length_um,120968
+csitx_1_1,bench_cycles,35483
+csitx_1_1,bench_pixels_per_cycle,3.973
+csitx_1_1,cell_area_um2,2750.12
+csitx_1_1,core_area_um2,52763.8
+csitx_1_1,die_area_um2,54938.3
+csitx_1_1,die_aspect,2.05594
+csitx_1_1,excepted_endpoints,680
+csitx_1_1,exceptions,20
+csitx_1_1,hold_slack_ns,0.003829
+csitx_1_1,max_delays_ns,1.111
+csitx_1_1,period_ns,1.111
+csitx_1_1,power_mw,89.5931
+csitx_1_1,setup_slack_ns,0.179744
+csitx_1_1,synth_cells,10938
+csitx_1_1,timed_endpoints,17715
+csitx_1_1,wire_length_um,124745
 slice,bench_cycles,35483
 slice,bench_pixels_per_cycle,3.973
 slice,cell_area_um2,2771.15

@@ -15,7 +15,7 @@ gds = "build/release_1_1/eco/7_eco.gds"
 [frozen]
 start = "build/base_1_0/build/csitx/eco/7_eco.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_reg_reset_core.*", "u_reg_reset_ppi.*", "u_restart.frame_end_*", "u_restart.g_frame_end_sync*", "u_merge.frame_ends_owed*", "u_merge.frames_in_flight*2*"]
+except = ["u_reg_reset_core.*", "u_reg_reset_ppi.*", "u_restart.frame_end_*", "u_restart.g_frame_end_sync*", "u_merge.frame_ends_owed*", "u_merge.frames_in_flight*2*", "u_packetizer.flush_seen*"]
 reason = "release 1.1 is a functional ECO on the routed top of release 1.0: the new registers join the clock tree's leaves, and nothing else of the tree may change"
 
 # Modes

@@ -499,3 +499,9 @@ release-cases-1-0: $(RELEASE_SRC)/applied
 	  ! grep -q "^ERROR" $(CASES_1_0)/out/bench/run.test=$$run.log || { echo "release cases: FAIL, $$run fails on release 1.0"; exit 1; }; \
 	done
 	@echo "release cases: the bench of release 1.1 fails on the RTL of release 1.0 in regs, reset_core, reset_ppi and reset_reg alone"
+
+# Layout picture of release 1.1's top
+doc/images/csitx_1_1.png: $(RELEASE_ECO)/7_eco.def $(PROJECT_DIR)/flow/scripts/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(BASE_SLICE)/csitx_slice.lef" \
+	  PICTURE_RESOLUTION=0.5 $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE_DIR)/picture.log 2>&1

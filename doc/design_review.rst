@@ -161,3 +161,106 @@ Findings of the review, on the first layout built with the change:
 * Noted: the kit has no antenna rules, so the antenna check judges nothing; the upper slices' SRAMs are
   mirrored about the x axis with their slice, which a real SRAM's owner must allow; the top's setup margin
   was dropped on the evidence of flat timing, which is recorded with the sign-off.
+
+Release 1.1 review
+------------------
+
+After release 1.0, a reading of the released RTL against the interface specification found three faults, all in
+the spine. Release 1.1 fixes them by a patch on the frozen sources (``eco/release_1_1.patch``), applied to the
+routed top of release 1.0 as a functional ECO. The bench's cases for the faults were written from the interface
+specification by an author who did not write the RTL, and each one failed on the RTL of release 1.0
+(``runs/release_1_1.rst`` keeps the failing lines). The same author read the table "Where requests meet" for the
+same class of gap, a state change in one domain while another holds a transfer open, and added a case for each
+row (E4 and the list after the table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A set is in use. During a 1 us core reset the host writes ``BUDGET`` = 100, ``COMMIT`` and then
+       ``BUDGET`` = 200. The first frame after the reset used 200, not the pending 100. After the core reset
+       the register side resent its set without marking it, so the ``COMMIT`` was taken later, from the
+       shadow registers as they were by then.
+     - medium
+     - The core keeps its set through its own reset, and a commit pending at the reset is taken at the first
+       accepted frame start after it. Only a core reset that meets a register reset clears the set.
+     - ``reset_core``, and commits pending at core and PPI resets in ``reset_core`` and ``reset_ppi``
+   * - E2
+     - The merge has closed a frame, whose last words and Frame End still wait behind a stalled PHY. A PPI
+       reset then dropped the frame without a Frame End, and ``DROPPED`` and ``STATUS`` bit 5 stayed as they
+       were, because the restart counted only the frames not yet finished by the merge.
+     - medium
+     - The merge counts every accepted frame whose Frame End the PHY has not taken: frames not yet retired, an
+       open frame retired but not yet closed, and Frame Ends pushed but not taken. The PPI side counts the
+       Frame Ends that the PHY takes in a Gray count that only the restart clears.
+     - ``reset_ppi``, PHY stalled with six words of the last line packet left, and in the spacer words
+       before Frame End
+   * - E3
+     - The PHY takes a Frame End and ``rst_ppi_n`` follows within about 20 ns, or the core counts a restart's
+       cut and ``rst_core_n`` follows within about 25 ns. The source reset cleared the event crossing's
+       request and held count before the register side sampled it, so ``FRAMES`` or ``DROPPED`` missed the
+       event.
+     - low
+     - The status crossings' source sides are cleared by the register reset, seen in each source domain
+       through a synchronizer, and not by their own domain's reset.
+     - ``reset_ppi`` (PPI reset 0.5 to 28.5 ns after a Frame End), ``reset_core`` (core reset 8 to 60 ns
+       after a PPI reset), ``reset_reg`` (a register reset still clears the counts)
+   * - E4
+     - Found by the bench on the first RTL of release 1.1: a core reset 4 to 14 ns after a PPI reset, after
+       the core had entered the restart but before it counted the cut, erased the count, and the PPI side
+       had lost its open frame with its own reset.
+     - low
+     - A core reset that meets a restart the PPI side asked for, before the cut is counted, counts it in the
+       reset's first cycle, while the merge still holds its count. Within three core cycles of the PPI reset
+       the core cannot know of it, and the interface specification states that window.
+     - ``reset_core``, core reset 8 to 60 ns after a PPI reset
+
+The rows of "Where requests meet" that concern resets and commits were read for the same class of gap, and a
+case now covers each transfer that a row leaves open:
+
+* ``rst_core_n`` during a frame: frames between the merge and the PHY (the PHY inside a stalled frame with the
+  next frame accepted, the last line packet held, Frame End held behind the spacer words, a core reset just
+  after Frame End), a commit pending at the reset, and a status event on its way.
+* ``rst_ppi_n`` during a burst: a finished frame waiting for the PHY (E2), a commit pending at the reset, and a
+  Frame End just taken (E3).
+* ``rst_reg_n`` during a transfer: a commit on its way to the core at every stage (0, 2, 5 and 30 register
+  clocks after ``COMMIT``), and events on their way, which the register reset clears.
+* A shadow write and a second ``COMMIT`` during a core reset, and a frame start in the first cycle after a core
+  reset with a commit pending.
+* Not covered by a case of its own: a core reset that meets a register reset (every run's power-up passes
+  through it), a second PPI reset during a restart, and the rows that concern no reset or commit.
+
+Before the layout, the change was read by a reviewer who had no part in it and was given only the interface
+specification, the specification and the RTL diff. The findings, and what was done with each:
+
+* A ``COMMIT`` written after a register reset alone, while ``CONTROL.enable`` is still 0, meets the pending
+  defaults and is ignored, so the next frame uses the defaults (medium; release 1.0 behaves the same). Left as
+  it is, because taking a set while no frame runs would need an idle signal of the rate controllers; the
+  interface specification now states the outcome and the sequence to use, and the bench's ``reset_reg``
+  checks it. It is listed among the open items.
+* The count of frames whose Frame End the PHY has not taken saturated at three, and four or more can wait
+  (low). The counts now have room for seven, with assertions in place of the clamps; ``reset_ppi`` reaches four
+  frames owed and checks ``DROPPED`` against the frames accepted less the Frame Ends taken.
+* A PPI reset during a core reset's flush, or the two resets close together, could leave the frame uncounted
+  (low). The PPI side now counts a cut frame in the first cycle of the flush, and a core reset during a restart
+  that the PPI side asked for counts the cut at once (E4). The windows that remain, under 7 ns after
+  ``rst_ppi_n`` and under 10.7 ns after ``rst_core_n``, are stated in the interface specification and checked
+  by ``reset_core`` on both sides of each bound.
+* The status crossings' source sides leave their clear two or three source cycles after the register domain,
+  so an event right at the end of a register reset can be lost (low). Stated in the interface specification;
+  ``reset_reg`` checks that Frame Ends taken 10 word clocks after the release, and the ten after them, count.
+* The interface specification lacked rows for a core reset together with a register reset, for the overlap
+  of the resets at power-up, and for whether the restart's Frame End counts in ``FRAMES`` (low). All three are
+  now stated, and ``reset_reg`` checks the first.
+* Points to confirm from RTL that the diff did not show: a core reset counts the core's frames only during a
+  restart that a PPI reset started, when the PPI side has lost its open frame and counts nothing, the open frame's flag falls on the edge of its Frame End push, the
+  quiet close pushes its Frame End from ``CLOSE_END``, ``CORE_ENTER`` lasts eight core cycles, a register reset
+  waits for the acknowledge to fall before committing the defaults, and the new synchronizers are constrained
+  like the others (by the clock-pair maximum delays of the top's SDC). Each was read in the RTL and holds; the
+  sign-off command's crossings check passes on the ECO's layout.

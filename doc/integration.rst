@@ -3,6 +3,11 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone, by a functional ECO on the routed top of release 1.0, and fixes three faults of its reset and status handling (the README's errata). Take again the top's netlist, GDS, Liberty views, SPEF and SDCs from ``build/release_1_1/handoff/csitx`` (``make release-handoff``). The top's LEF is unchanged: its size, pins and obstructions equal release 1.0's, and ``make release-report`` fails if they do not. The slice and all of its views are release 1.0's. ``ID`` reads 0x43535802. Two things change for you: at power-up hold ``rst_reg_n`` low together with ``rst_core_n`` and ``rst_ppi_n`` (see Resets), and the spine's scan chains are longer (see Test).
+
 Placement and pins
 ------------------
 
@@ -37,19 +42,19 @@ The three clocks are asynchronous to each other. Each enters at its edge through
    * - ``clk_core``, to every flop and SRAM of both levels
      - 348.5 ps
      - 218.5 ps
-     - ``make flat-timing``
+     - ``make release-flat-timing``
    * - ``clk_core``, to each slice's clock pin
      - 112.6 to 112.9 ps
      - 74.4 to 74.7 ps
-     - ``make flat-timing``
+     - ``make release-flat-timing``
    * - ``clk_ppi``, mean arrival at its registers
-     - 78 ps
-     - 47 ps
-     - ``runs/signoff_csitx_3.rst``
+     - 79 ps
+     - 48 ps
+     - ``runs/release_1_1.rst``
    * - ``clk_reg``, mean arrival at its registers
      - 90 ps
      - 52 ps
-     - ``runs/signoff_csitx_3.rst``
+     - ``runs/release_1_1.rst``
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +77,7 @@ Pins are driven and loaded as by a BUFx4 cell with 5 fF (``pix_*``) or 10 fF (th
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a synchronizer in its domain, so you can drive them from any source. A reset of one domain alone is allowed at any time; the specification's section on link restart says what the link does. Keep each clock running while its reset is asserted.
+Each reset pin is asserted asynchronously and released through a synchronizer in its domain, so you can drive them from any source. A reset of one domain alone is allowed at any time; the specification's section on link restart says what the link does. Keep each clock running while its reset is asserted. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while the other two resets are low too: from release 1.1 the register reset, seen in the other domains, clears the status crossings and the core's configuration, which the core and PPI resets no longer clear.
 
 Power
 -----
@@ -93,15 +98,15 @@ The block draws VDD and VSS from a bump array on M9. The bump positions are list
      - 1.0%
      - ``runs/signoff_slice_3.rst``
    * - top, with its four slices
-     - 89.56 mW
+     - 89.59 mW
      - 0.88%
      - 2.0%
-     - ``runs/signoff_csitx_3.rst``
+     - ``runs/release_1_1.rst``
 
 Test
 ----
 
-In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The block has eleven chains, and no chain mixes clocks. A chain that holds an odd number of scan flops leaves its pattern inverted, because the scan flop has only an inverted output. In functional mode both test pins must be 0. The lengths below were traced in the netlists that are handed off, and a pattern was shifted through every chain (``make scan-shift-csitx``).
+In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The block has eleven chains, and no chain mixes clocks. A chain that holds an odd number of scan flops leaves its pattern inverted, because the scan flop has only an inverted output. In functional mode both test pins must be 0. The lengths below were traced in the netlists that are handed off, and a pattern was shifted through every chain (``make release-scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +125,12 @@ In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at
      - inverted
    * - 8 (spine, core domain)
      - ``clk_core``
-     - 3,628
+     - 3,640 (3,628 in release 1.0)
      - not inverted
    * - 9 (PPI domain)
      - ``clk_ppi``
-     - 439
-     - inverted
+     - 444 (439 in release 1.0)
+     - not inverted (inverted in release 1.0)
    * - 10 (register domain)
      - ``clk_reg``
      - 203
@@ -134,7 +139,7 @@ In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels after their ECO rounds into ``build/handoff/slice`` and ``build/handoff/csitx``, each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
+``make release-handoff`` gathers release 1.1's views into ``build/release_1_1/handoff/slice`` and ``build/release_1_1/handoff/csitx`` (``make handoff`` gathers the frozen design's into ``build/handoff``), each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make release-flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
 
 .. list-table::
    :header-rows: 1

@@ -32,9 +32,10 @@ function-csitx-1-1: release-sources
 	$(SIGNOFF) run signoff/csitx_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-1-function
 
 # Continuous integration
-# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them.
+# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The top's
+# bench runs on release 1.1's sources; the frozen ones are release 1.0's (make function-csitx runs them).
 CI_WORK = $(CI_DIR)/work
-CI_STAGES = model-test function-slice function-csitx function-csitx-1-1 synth-slice floorplan-slice place-slice check-placed-slice \
+CI_STAGES = model-test function-slice function-csitx-1-1 synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan
 ci:
 	@mkdir -p $(CI_DIR)/logs

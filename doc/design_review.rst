@@ -264,3 +264,31 @@ specification, the specification and the RTL diff. The findings, and what was do
   waits for the acknowledge to fall before committing the defaults, and the new synchronizers are constrained
   like the others (by the clock-pair maximum delays of the top's SDC). Each was read in the RTL and holds; the
   sign-off command's crossings check passes on the ECO's layout.
+
+The final change, with the additions above, was read once more by another reviewer with the same three
+documents. Its findings, and what was done with each:
+
+* The count that a core reset takes in its first cycle during a restart that a PPI reset started samples the
+  reset's asynchronous assertion, while every other use of the reset is repaired at the next edge. If the
+  reset's edge falls in the setup window of a clock edge, the count can be lost or taken twice (medium, rare:
+  it needs the core reset within a few core cycles of a PPI reset and its edge within tens of picoseconds of a
+  clock edge). Not changed; listed among the open items, with the fix of taking the count from a registered
+  copy of the reset. A zero-delay simulation cannot show it.
+* A core reset within three core cycles after the core sees a PPI reset can count a frame whose Frame End the
+  PHY took just before the PPI reset, because the Frame End count reaches the merge's count two cycles after
+  the request (low). Stated in the interface specification as part of that window.
+* When a frame's own Frame End already waits at the PHY at a core reset, the PPI side takes the frame as
+  closed, and a PPI reset before the PHY takes that Frame End drops it without a count (low). Stated in the
+  interface specification.
+* A ``COMMIT`` written while ``rst_core_n`` outlasts ``rst_reg_n`` is ignored, and the rows did not say how long
+  the two resets must overlap to count as together (low; release 1.0 behaves the same). Both are stated now.
+* Two latencies in the table were shorter than the RTL's: the PPI side counts a cut one ``clk_core`` and three
+  ``clk_ppi`` cycles after ``rst_core_n`` at most, and an event can be lost up to three ``clk_reg`` and three
+  source cycles after ``rst_reg_n`` is released (low). Both are corrected. The bench's own bounds are the
+  tighter ones it was written against (10.7 ns and 10 word clocks after the register domain's release), and it
+  passes there.
+* The bound of seven on the count of frames owed had no derivation (low). The specification now derives it
+  from the packet FIFO's 16 entries and the five words of the shortest frame.
+* Points that depend on RTL outside the diff (the core reset's target state, the merge held in reset through
+  the restart, the flush waiting for the output stage, the open flag falling on the push, eight cycles of
+  ``CORE_ENTER``, and the register side's resend) were read in the RTL and hold.

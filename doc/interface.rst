@@ -290,11 +290,13 @@ Where requests meet
    * - ``rst_ppi_n`` during a burst, or while a finished frame waits for the PHY
      - the burst ends at once. Every accepted frame whose Frame End the PHY has not taken is dropped and counted in ``DROPPED``, and ``STATUS`` bit 5 is set. The next accepted frame starts clean
    * - ``rst_core_n`` during the restart that a ``rst_ppi_n`` started
-     - the cut is counted in ``DROPPED`` once, whether the core reset comes before or after the core has counted it. The core learns of the PPI reset one ``clk_ppi`` cycle and three ``clk_core`` cycles after ``rst_ppi_n`` at most (under 7 ns at the nominal clocks), and a core reset before then can leave the frame uncounted
+     - the cut is counted in ``DROPPED`` once, whether the core reset comes before or after the core has counted it. The core learns of the PPI reset one ``clk_ppi`` cycle and three ``clk_core`` cycles after ``rst_ppi_n`` at most (under 7 ns at the nominal clocks). A core reset before then can leave the frame uncounted, and one within three more ``clk_core`` cycles can count a frame whose Frame End the PHY took just before ``rst_ppi_n``
    * - ``rst_ppi_n`` after ``rst_core_n``, before the PHY takes the restart's Frame End
-     - the frame that the PHY had open is counted in ``DROPPED`` once the PPI side has seen the core's request, at most three ``clk_ppi`` cycles after ``rst_core_n``, and the filler and the restart's Frame End stop with the PPI reset. A PPI reset before then can leave the frame uncounted
+     - the frame that the PHY had open is counted in ``DROPPED`` once the PPI side has seen the core's request, at most one ``clk_core`` and three ``clk_ppi`` cycles after ``rst_core_n`` (under 12 ns at the nominal clocks), and the filler and the restart's Frame End stop with the PPI reset. A PPI reset before then can leave the frame uncounted. If the frame's own Frame End was already waiting at the PHY when the core reset came, the PPI side takes the frame as closed, and a PPI reset before the PHY takes that Frame End drops the frame without a count
    * - ``rst_core_n`` together with ``rst_reg_n``
-     - the core drops its set. The register block commits its defaults, and the core takes them at once, before ``pix_ready`` rises
+     - the core drops its set. The register block commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The two count as together when ``rst_core_n`` is still low three ``clk_core`` cycles after ``rst_reg_n`` is asserted; a shorter overlap acts as ``rst_reg_n`` alone
+   * - ``rst_reg_n`` released while ``rst_core_n`` is still low
+     - the defaults that the register block commits stay pending until ``rst_core_n`` is released, and a ``COMMIT`` written meanwhile is ignored. Write the set and ``COMMIT`` after ``pix_ready`` has risen, or after the first frame start
    * - ``rst_reg_n`` alone, then ``COMMIT`` before the next accepted frame start
      - the defaults are still pending, so the ``COMMIT`` is ignored and ``COMMIT`` reads 1 until that frame start. Because ``CONTROL.enable`` is 0 after the reset, write ``COMMIT`` again after the first frame has started with the defaults
    * - ``rst_core_n`` or ``rst_ppi_n`` just after an event
@@ -306,4 +308,4 @@ Where requests meet
    * - ``ppi_ready_hs`` in the first cycle after ``rst_ppi_n`` is released
      - ignored while ``ppi_request_hs`` is low
 
-Status events and counters cross into the register domain through synchronizers, so a read sees an event a few ``clk_reg`` cycles after it happened. Only ``rst_reg_n`` clears an event on its way, and an event within three cycles of its own clock after ``rst_reg_n`` is released can be lost with it. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while ``rst_core_n`` and ``rst_ppi_n`` are low too, so that the crossings and the core's set start cleared.
+Status events and counters cross into the register domain through synchronizers, so a read sees an event a few ``clk_reg`` cycles after it happened. Only ``rst_reg_n`` clears an event on its way, and an event within three ``clk_reg`` cycles and three cycles of its own clock after ``rst_reg_n`` is released (under 45 ns at the nominal clocks) can be lost with it. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while ``rst_core_n`` and ``rst_ppi_n`` are low too, so that the crossings and the core's set start cleared.

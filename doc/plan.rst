@@ -405,7 +405,7 @@ The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports res
 #. When the PPI side sees the core's request, it stops reading the FIFO. If a frame is open, it counts the frame as cut at once. If a packet is open, it completes it at the length its header promised, with payload bytes of 0x00 and the inverted CRC, so that the CRC cannot match, and sets ``STATUS.packet_cut``. If a frame is open, it sends Frame End. It then clears its read pointer and answers with done.
 #. The core side drops its request when it sees done, and the PPI side drops done when it sees the request fall. The core side leaves restart when it sees done fall. Both pointers are then zero.
 
-The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every accepted frame whose Frame End the PHY has not taken, and sets ``STATUS.frame_cut``. The merge keeps that count: the frames not yet retired, an open frame that is retired but whose Frame End is still to be pushed, and the Frame Ends pushed into the packet FIFO that the PHY has not yet taken. The PPI side counts the Frame Ends that the PHY takes in a two-bit Gray count, which the core synchronizes. Like the FIFO pointers, that count is cleared only in the restart, so a PPI reset never takes back a Frame End that was sent. A frame whose lines were all dropped sends nothing and leaves the count when the merge retires it. Frames of a line or two whose lines are cut short can leave several Frame Ends in the packet FIFO, so the count has room for seven. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted. A frame whose Frame Start had not reached the PHY is then discarded without a count. A core reset that meets a restart the PPI side asked for, before the core has counted the cut, counts it in the reset's first cycle, while the merge still holds its count.
+The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every accepted frame whose Frame End the PHY has not taken, and sets ``STATUS.frame_cut``. The merge keeps that count: the frames not yet retired, an open frame that is retired but whose Frame End is still to be pushed, and the Frame Ends pushed into the packet FIFO that the PHY has not yet taken. The PPI side counts the Frame Ends that the PHY takes in a two-bit Gray count, which the core synchronizes. Like the FIFO pointers, that count is cleared only in the restart, so a PPI reset never takes back a Frame End that was sent. A frame whose lines were all dropped sends nothing and leaves the count when the merge retires it. Frames of a line or two whose lines are cut short can leave several Frame Ends in the packet FIFO. A frame that sends a Frame End takes at least five of the FIFO's 16 entries (its Frame Start, the three descriptor words of a line packet cut at x = 0, and its Frame End), so at most three wait there and one more in the packetizer. With the two frames that the merge may hold and an open frame retired but not yet closed, the count stays at seven or below, and assertions in the merge check it. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted. A frame whose Frame Start had not reached the PHY is then discarded without a count. A core reset that meets a restart the PPI side asked for, before the core has counted the cut, counts it in the reset's first cycle, while the merge still holds its count.
 
 Status events cross to the register domain by a toggle handshake in ``spine_event_cdc``. Its source side is cleared by the register domain's reset, synchronized into the source domain, and not by the source domain's own reset, so an event launched or gathered just before a core or PPI reset still arrives. A register reset clears the counters anyway. For the same reason the three resets are asserted together at power-up.
 

@@ -140,7 +140,25 @@ Sign-off
 
 The top's run with ``--record`` (``signoff run signoff/csitx_1_1.toml --record``) passed every check but
 frozen, whose clock-tree exception list lacked the PPI side's new flush flag; with it listed the frozen check
-passes. RELEASE_RUNS
+passes.
+
+The release bars, under which an open item fails, were then applied at commit 0eb71e4 to both levels, one
+after the other, each with an output folder of its own: ``signoff run signoff/slice.toml -D
+views=build/base_1_0/build --release -j 8`` and ``signoff run signoff/csitx_1_1.toml --release -j 8``. Neither
+level has a pending list. Both compared their figures with ``runs/signoff.csv`` and found them within 2%.
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  PASS  frozen       5 of 5 items passed, 81 s
+  PASS  drc          3 of 3 items passed, 1471 s
+  PASS  mutants      2 of 2 items passed, 1477 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS csitx_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's run took 13.2 minutes and the top's 24.7 minutes, beside a clean-checkout ``make signoff``.
 
 The project's own checks on the release's layouts passed: flat timing in both modes at both corners, the
 hand-off and flat timing on it with the same figures, the budget table with the committed budgets (172 ports,

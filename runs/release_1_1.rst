@@ -166,6 +166,22 @@ worst flat setup 41.3 ps and hold 27.1 ps at the ports), scan shift through all 
 flops), the four-state run on the release's RTL, on the RTL top with the slice netlist and on both netlists,
 and the targets check.
 
+Insertion to the slice clock pins
+---------------------------------
+
+Flat timing used to hold the insertion to each slice's clock pin to a typed 300 ps. It now reads the one
+``set_clock_latency -source`` of ``clk_core`` from ``constraints/slice.sdc`` (143 ps) and fails when there is not
+exactly one. ``make test-flat-latency`` runs it in func at the slow corner on a copy that assumes 100 ps, where it
+must fail on the slice pins:
+
+::
+
+  flat timing: info: the partition constraints assume 100 ps of insertion to the slice clock pin
+  flat timing: FAIL insertion to u_slice0/clk_core                  112.7 ps, at most 100 ps
+  flat timing: FAIL insertion to u_slice1/clk_core                  112.9 ps, at most 100 ps
+  flat timing: FAIL insertion to u_slice2/clk_core                  112.6 ps, at most 100 ps
+  flat timing: FAIL insertion to u_slice3/clk_core                  112.8 ps, at most 100 ps
+
 Flat setup against the slice alone
 ----------------------------------
 

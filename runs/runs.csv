@@ -44,3 +44,4 @@ eco_1_1,csitx,ECO,0.1678,0.000,0.0048,0,0,,"release 1.1 on the routed top of 1.0
 record_csitx_1_1,csitx,sign-off,0.1797,0.000,0.0038,0,0,2750,"--record on the sources of 0eb71e4, which committed its figures: all checks but frozen (exception list), which then passed alone"
 release_slice_1_1,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,"--release, release 1.0's slice from make base: SIGNOFF PASS with 29 checks, record 16 of 16"
 release_csitx_1_1,csitx,sign-off,0.1797,0.000,0.0038,0,0,2750,"--release at 0eb71e4: SIGNOFF PASS with 31 checks, record 18 of 18"
+make_signoff_3,both,sign-off,0.0293,0.000,0.0041,0,0,,"fresh clone of 0eb71e4 (release 1.1): 13 passed, 0 failed in 48.8 min; figures as the README"

@@ -38,7 +38,12 @@ The base
 
 ``make base`` unpacks commit 0bebda3 from the clone's history into ``build/base_1_0/src`` and builds it in
 ``build/base_1_0/build``. Its top after the ECO round is byte-identical to the release's build (DEF and
-netlist), and its slice gives the release's sign-off figures (below).
+netlist), and its slice gives the release's sign-off figures (below). In a shallow clone (``git clone --depth
+1``), which lacks that commit, ``make base`` stops at once:
+
+::
+
+  base: FAIL, release commit 0bebda314018ba3db5d354373b1efb8b7406a4e2 is not in this clone's history
 
 The ECO
 -------

@@ -1,0 +1,11 @@
+// Instance with a missing comma
+
+module broken (clk, data_in, data_out);
+  input clk;
+  input data_in;
+  output data_out;
+  wire data_n;
+
+  INVx1_ASAP7_75t_R data_invert (.A(data_in) .Y(data_n));
+  DFFHQNx1_ASAP7_75t_R \data_reg  (.CLK(clk), .D(data_n), .QN(data_out));
+endmodule

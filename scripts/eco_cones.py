@@ -85,6 +85,53 @@ def is_register(master):
     return re.match(r"^(DFF|SDF|ASYNC|ICG|DHL|DLL)", master) is not None
 
 
+def pin_direction(directions, master, pin):
+    return directions.get((master, pin), directions.get((master, pin.split("[")[0])))
+
+
+def reset_output(ports, cells, directions, instance, where):
+    """Output of a reset synchronizer's test bypass: the one cell that reads the second stage and ports alone."""
+    stage = f"{instance}.u_stage2"
+    if stage not in cells:
+        fail(f"no reset synchronizer stage {stage} in {where}")
+    master, connections = cells[stage]
+    outputs = [net for pin, net in connections.items() if pin_direction(directions, master, pin) == "OUTPUT"]
+    if len(outputs) != 1:
+        fail(f"{stage} in {where} has {len(outputs)} outputs")
+    stage_net = outputs[0]
+    drivers = {}
+    for name, (cell_master, cell_connections) in cells.items():
+        for pin, net in cell_connections.items():
+            if pin_direction(directions, cell_master, pin) == "OUTPUT":
+                drivers[net] = (name, pin)
+
+    def from_port(net, depth=0):
+        if ports.get(net) == "input":
+            return True
+        driver = drivers.get(net)
+        if driver is None or depth > 16:
+            return False
+        driver_master, driver_connections = cells[driver[0]]
+        if not re.match(r"^(BUF|INV)", driver_master):
+            return False
+        inputs = [n for p, n in driver_connections.items() if pin_direction(directions, driver_master, p) == "INPUT"]
+        return len(inputs) == 1 and from_port(inputs[0], depth + 1)
+
+    found = []
+    for name, (cell_master, cell_connections) in cells.items():
+        if is_register(cell_master) or re.match(r"^(BUF|INV)", cell_master):
+            continue
+        inputs = [net for pin, net in cell_connections.items()
+                  if pin_direction(directions, cell_master, pin) == "INPUT"]
+        if stage_net in inputs and all(net == stage_net or from_port(net) for net in inputs):
+            output = [(pin, net) for pin, net in cell_connections.items()
+                      if pin_direction(directions, cell_master, pin) == "OUTPUT"]
+            found.append((name, output[0][0], output[0][1]))
+    if len(found) != 1:
+        fail(f"{len(found)} bypass cells read {stage} and ports alone in {where}, not one")
+    return found[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the new RTL")
@@ -98,7 +145,7 @@ def main():
 
     directions = read_directions(arguments.lef)
     ports, cells = read_netlist(arguments.netlist, arguments.top)
-    _, base_cells = read_netlist(arguments.base, arguments.top)
+    base_ports, base_cells = read_netlist(arguments.base, arguments.top)
     print(f"eco cones: {len(cells)} cells in {arguments.netlist}, {len(base_cells)} in {arguments.base}")
 
     # Find each net's driver
@@ -118,16 +165,28 @@ def main():
 
     # Read the groups of registers
     groups = []
+    resets = []
     for line in open(arguments.cones):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        if line.startswith("group "):
+        if line.startswith("reset "):
+            resets.append(line[6:].strip())
+        elif line.startswith("group "):
             groups.append((line[6:].strip(), []))
         else:
             if not groups:
                 fail(f"register pattern before any group: {line}")
             groups[-1][1].append(line)
+
+    # Take each named reset synchronizer's output from the base
+    # The cones then read the base's reset net and do not copy its test bypass, whose form synthesis may change.
+    reused = {}
+    for instance in resets:
+        new_cell, _, new_net = reset_output(ports, cells, directions, instance, arguments.netlist)
+        base_cell, base_pin, _ = reset_output(base_ports, base_cells, directions, instance, arguments.base)
+        reused[new_net] = f"{{pin {base_cell} {base_pin}}}"
+        print(f"eco cones: reset {instance}: {new_cell} of the new netlist is taken as {base_cell}/{base_pin} of the base")
 
     # Walk each register's D cone back to registers, ports and blocks
     copied = {}
@@ -137,6 +196,8 @@ def main():
     new_registers = []
 
     def net_term(net):
+        if net in reused:
+            return reused[net]
         if net in ("1'b0", "1'b1"):
             fail(f"constant {net} in a cone")
         driver = drivers.get(net)
@@ -161,6 +222,8 @@ def main():
         return not is_register(master) and master.endswith(tuple(f"_ASAP7_75t_{vt}" for vt in ("R", "L", "SL")))
 
     def cone(net, found):
+        if net in reused:
+            return
         driver = drivers.get(net)
         if driver is None or driver[0] == "" or not is_combinational(driver[0]):
             return

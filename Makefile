@@ -9,7 +9,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: all cases model-test function-slice function-csitx function-csitx-1-1 ci check-placed-slice test-check-placed equiv-slice \
+.PHONY: all cases model-test function-slice function-csitx function-csitx-1-2 ci check-placed-slice test-check-placed equiv-slice \
   early-slice early-csitx scan-shift-slice scan-shift-csitx test-scan-shift four-state test-four-state signoff clean
 
 all: layout
@@ -28,14 +28,14 @@ function-slice:
 function-csitx:
 	$(SIGNOFF) run signoff/csitx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-function
 
-function-csitx-1-1: release-sources
-	$(SIGNOFF) run signoff/csitx_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-1-function
+function-csitx-1-2: release-sources
+	$(SIGNOFF) run signoff/csitx_1_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-2-function
 
 # Continuous integration
 # Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The top's
-# bench runs on release 1.1's sources; the frozen ones are release 1.0's (make function-csitx runs them).
+# bench runs on release 1.2's sources; the frozen ones are release 1.0's (make function-csitx runs them).
 CI_WORK = $(CI_DIR)/work
-CI_STAGES = model-test function-slice function-csitx-1-1 synth-slice floorplan-slice place-slice check-placed-slice \
+CI_STAGES = model-test function-slice function-csitx-1-2 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -209,7 +209,7 @@ doc/csitx_pins.rst: $(csitx_ECO)/csitx.lef scripts/pin_table.py
 pictures: doc/images/slice.png doc/images/csitx.png doc/images/csitx_congestion.png
 
 # Full rebuild and sign-off
-# make signoff signs off the current release, 1.1, whose steps follow the release's ECO below. make signoff-1-0
+# make signoff signs off the current release, 1.2, whose steps follow the release's ECO below. make signoff-1-0
 # lays out both levels of the frozen design and passes their ECO round. The sign-off command then judges the slice
 # and the top, and the project's own scripts run, the hand-off among them, which is timed flat again from its own
 # folder. Every step runs after a failure too, and the closing line counts them.
@@ -263,22 +263,66 @@ base: $(BASE_SRC)/Makefile
 	$(MAKE) --no-print-directory -C $(BASE_SRC) BUILD_DIR=$(BASE_BUILD) THREADS=$(THREADS) \
 	  eco-slice views-slice eco-csitx $(BASE_ECO)/csitx.lef
 
+# Release 1.1, the base of release 1.2's ECO
+# The committed files of release 1.1's commit are unpacked from this clone's history and built in a folder of their
+# own, on release 1.0's base above, so that the 1.0 build is shared and its content stamps stay the same. A clone
+# without that commit fails here.
+BASE11_COMMIT = 0eb71e4c3f9c2e65394194425c925cbbd2fe0146
+BASE11_DIR = $(BUILD_DIR)/base_1_1
+BASE11_SRC = $(BASE11_DIR)/src
+BASE11_BUILD = $(BASE11_DIR)/build
+BASE11_ECO = $(BASE11_BUILD)/release_1_1/eco
+BASE11_VIEWS = $(BASE11_BUILD)/release_1_1/views
+BASE11_MAKE = $(MAKE) --no-print-directory -C $(BASE11_SRC) BUILD_DIR=$(BASE11_BUILD) BASE_DIR=$(BASE_DIR) THREADS=$(THREADS)
+$(BASE11_SRC)/Makefile:
+	@git -C $(PROJECT_DIR) cat-file -e $(BASE11_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "base 1.1: FAIL, release commit $(BASE11_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE11_SRC)
+	mkdir -p $(BASE11_SRC)
+	git -C $(PROJECT_DIR) archive $(BASE11_COMMIT) | tar -x -C $(BASE11_SRC)
+
+.PHONY: base-1-1
+base-1-1: $(BASE11_SRC)/Makefile base
+	$(BASE11_MAKE) release-eco $(BASE11_VIEWS)/csitx_slow.lib $(BASE11_BUILD)/csitx_1_1/synth.v
+
+$(BASE11_ECO)/7_eco.odb $(BASE11_ECO)/7_eco.v $(BASE11_ECO)/7_eco.def $(BASE11_ECO)/7_eco.spef $(BASE11_ECO)/csitx.lef \
+  $(BASE11_BUILD)/csitx_1_1/synth.v: $(BASE11_SRC)/Makefile FORCE
+	@$(MAKE) --no-print-directory base-1-1
+
 # Release 1.1 sources
 # The spine's fixes and their test cases are a patch on a copy of the frozen RTL and bench, so that the frozen
 # design still rebuilds release 1.0. designs/csitx_1_1.json lists the files of the copy.
-RELEASE_PATCH = $(PROJECT_DIR)/eco/release_1_1.patch
+RELEASE11_PATCH = $(PROJECT_DIR)/eco/release_1_1.patch
 # The copy stands where the description names it, in the project's own build folder, even when BUILD_DIR is another.
-RELEASE_DIR = $(BUILD_DIR)/release_1_1
-RELEASE_SRC = $(PROJECT_DIR)/build/release_1_1/src
-RELEASE_STAMP = $(PROJECT_DIR)/build/release_1_1/stamps/sources
-RELEASE_FILES = $(call design_files,csitx_1_1)
-$(RELEASE_STAMP): $(RELEASE_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*/*.sv) FORCE
+RELEASE11_SRC = $(PROJECT_DIR)/build/release_1_1/src
+RELEASE11_STAMP = $(PROJECT_DIR)/build/release_1_1/stamps/sources
+RELEASE11_FILES = $(call design_files,csitx_1_1)
+$(RELEASE11_STAMP): $(RELEASE11_PATCH) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*/*.sv) FORCE
 	$(call write_stamp)
 
-$(RELEASE_SRC)/applied: $(RELEASE_STAMP)
+$(RELEASE11_SRC)/applied: $(RELEASE11_STAMP)
+	rm -rf $(RELEASE11_SRC)
+	mkdir -p $(RELEASE11_SRC)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(RELEASE11_SRC)/
+	patch -p1 -s -d $(RELEASE11_SRC) < $(RELEASE11_PATCH)
+	touch $@
+
+$(RELEASE11_FILES): $(RELEASE11_SRC)/applied ;
+
+# Release 1.2 sources
+# Release 1.2's change is a second patch, applied to a copy of release 1.1's sources. designs/csitx_1_2.json lists
+# the files of that copy.
+RELEASE_PATCH = $(PROJECT_DIR)/eco/release_1_2.patch
+RELEASE_SRC = $(PROJECT_DIR)/build/release_1_2/src
+RELEASE_STAMP = $(PROJECT_DIR)/build/release_1_2/stamps/sources
+RELEASE_FILES = $(call design_files,csitx_1_2)
+$(RELEASE_STAMP): $(RELEASE_PATCH) $(RELEASE11_STAMP) FORCE
+	$(call write_stamp)
+
+$(RELEASE_SRC)/applied: $(RELEASE_STAMP) $(RELEASE11_SRC)/applied
 	rm -rf $(RELEASE_SRC)
 	mkdir -p $(RELEASE_SRC)
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(RELEASE_SRC)/
+	cp -r $(RELEASE11_SRC)/rtl $(RELEASE11_SRC)/tb $(RELEASE_SRC)/
 	patch -p1 -s -d $(RELEASE_SRC) < $(RELEASE_PATCH)
 	touch $@
 
@@ -287,58 +331,63 @@ $(RELEASE_FILES): $(RELEASE_SRC)/applied ;
 .PHONY: release-sources
 release-sources: $(RELEASE_SRC)/applied
 
-# Release 1.1 synthesis
+# Synthesis of releases 1.1 and 1.2
 # The top with the slice as the released block, as the reference of the ECO and of its equivalence check.
-$(eval $(call synthesis_rules,csitx_1_1,csitx,$(RELEASE_FILES),$(CSITX_SDC),csitx_slice,$(BASE_SLICE)/csitx_slice_slow.lib))
+$(eval $(call synthesis_rules,csitx_1_1,csitx,$(RELEASE11_FILES),$(CSITX_SDC),csitx_slice,$(BASE_SLICE)/csitx_slice_slow.lib))
+$(eval $(call synthesis_rules,csitx_1_2,csitx,$(RELEASE_FILES),$(CSITX_SDC),csitx_slice,$(BASE_SLICE)/csitx_slice_slow.lib))
 
-# Release 1.1 netlist patch
-# The committed patch must be the one that the generator writes from the release's synthesis, so a stale patch fails.
-RELEASE_NETLIST_PATCH = $(PROJECT_DIR)/eco/release_1_1_netlist.tcl
-RELEASE_CONES = $(PROJECT_DIR)/eco/release_1_1.cones
+# Release 1.2 netlist patch
+# The committed patch must be the one that the generator writes from the release's synthesis against release 1.1's
+# routed netlist, so a stale patch fails.
+RELEASE_DIR = $(BUILD_DIR)/release_1_2
+RELEASE_NETLIST_PATCH = $(PROJECT_DIR)/eco/release_1_2_netlist.tcl
+RELEASE_CONES = $(PROJECT_DIR)/eco/release_1_2.cones
 RELEASE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(BASE_SLICE)/csitx_slice.lef
-release_patch = python3 $(PROJECT_DIR)/scripts/eco_cones.py --netlist $(BUILD_DIR)/csitx_1_1/synth.v \
-  --base $(BASE_ECO)/7_eco.v --top csitx --lef $(RELEASE_LEFS) --cones $(RELEASE_CONES) --prefix eco11_ --output $(1)
+release_patch = python3 $(PROJECT_DIR)/scripts/eco_cones.py --netlist $(BUILD_DIR)/csitx_1_2/synth.v \
+  --base $(BASE11_ECO)/7_eco.v --top csitx --lef $(RELEASE_LEFS) --cones $(RELEASE_CONES) --prefix eco12_ --output $(1)
 .PHONY: release-patch check-release-patch
-release-patch: $(BUILD_DIR)/csitx_1_1/synth.v $(BASE_ECO)/7_eco.odb
+release-patch: $(BUILD_DIR)/csitx_1_2/synth.v $(BASE11_ECO)/7_eco.odb
 	$(call release_patch,$(RELEASE_NETLIST_PATCH))
 
-check-release-patch: $(BUILD_DIR)/csitx_1_1/synth.v $(BASE_ECO)/7_eco.odb
+check-release-patch: $(BUILD_DIR)/csitx_1_2/synth.v $(BASE11_ECO)/7_eco.odb
 	@mkdir -p $(RELEASE_DIR)
 	$(call release_patch,$(RELEASE_DIR)/netlist_patch.tcl)
 	@cmp -s $(RELEASE_DIR)/netlist_patch.tcl $(RELEASE_NETLIST_PATCH) || \
-	  { echo "release patch: FAIL, eco/release_1_1_netlist.tcl differs from the one generated now (make release-patch)"; exit 1; }
-	@echo "release patch: eco/release_1_1_netlist.tcl matches the release's synthesis"
+	  { echo "release patch: FAIL, eco/release_1_2_netlist.tcl differs from the one generated now (make release-patch)"; exit 1; }
+	@echo "release patch: eco/release_1_2_netlist.tcl matches the release's synthesis"
 
-# Base views
-# The base's own make call is cheap when nothing changed, and touches a view only when it rebuilds it.
-$(BASE_ECO)/7_eco.odb $(BASE_ECO)/7_eco.v $(BASE_ECO)/7_eco.def $(BASE_ECO)/7_eco.spef $(BASE_ECO)/csitx.lef: $(BASE_SRC)/Makefile FORCE
-	@$(MAKE) --no-print-directory base
-
-# Release 1.1 ECO on the routed top of release 1.0
-# The patch stage adds the new cones, sweeps the dead ones, places, stitches, routes and fills; the ECO rounds
-# then repair timing and hold on the patched layout. The slice's views are the released ones.
+# Release 1.2 ECO on the routed top of release 1.1
+# The patch stage adds the new cones, sweeps the dead ones, places, stitches, routes and fills. The spare stage then
+# places the spare cells on free sites, and the ECO rounds repair timing and hold. The slice's views are release 1.0's.
 RELEASE_ECO = $(RELEASE_DIR)/eco
 RELEASE_ORFS = cd $(RELEASE_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/csitx/config.mk WORK_HOME=$(RELEASE_DIR)/work FLOW_VARIANT=base \
   PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BASE_BUILD) FLOW_SDC=$(BASE_BUILD)/csitx/layout.sdc OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-
-$(RELEASE_ECO)/7_patch.odb: $(BASE_ECO)/7_eco.odb $(RELEASE_NETLIST_PATCH) $(PROJECT_DIR)/flow/scripts/eco_patch.tcl
+$(RELEASE_ECO)/7_patch.odb: $(BASE11_ECO)/7_eco.odb $(RELEASE_NETLIST_PATCH) $(PROJECT_DIR)/flow/scripts/eco_patch.tcl
 	@$(MAKE) --no-print-directory check-release-patch
 	@mkdir -p $(RELEASE_ECO)
-	@echo "patch: release 1.1, log in $(RELEASE_ECO)/7_patch.log"
+	@echo "patch: release 1.2, log in $(RELEASE_ECO)/7_patch.log"
 	@$(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=7_patch \
 	  LOG_DIR=$(RELEASE_ECO) REPORTS_DIR=$(RELEASE_ECO) OBJECTS_DIR=$(RELEASE_ECO)/objects ECO_DIR=$(RELEASE_ECO) \
-	  PATCH_BASE_DB=$(BASE_ECO)/7_eco.odb PATCH_FILE=$(RELEASE_NETLIST_PATCH) > /dev/null \
+	  PATCH_BASE_DB=$(BASE11_ECO)/7_eco.odb PATCH_FILE=$(RELEASE_NETLIST_PATCH) > /dev/null \
 	  || { tail -30 $(RELEASE_ECO)/7_patch.log; exit 1; }
 	@grep -E "^patch: ([0-9]|.*routing violations|.*nets to route|stitch)" $(RELEASE_ECO)/7_patch.log
 
-$(RELEASE_ECO)/7_eco.odb: $(RELEASE_ECO)/7_patch.odb $(PROJECT_DIR)/flow/scripts/eco.tcl
-	@echo "eco: release 1.1, log in $(RELEASE_ECO)/7_eco.log"
+$(RELEASE_ECO)/7_spares.odb: $(RELEASE_ECO)/7_patch.odb $(PROJECT_DIR)/flow/scripts/eco_spares.tcl
+	@echo "spares: release 1.2, log in $(RELEASE_ECO)/7_spares.log"
+	@$(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_spares.tcl RUN_LOG_NAME_STEM=7_spares \
+	  LOG_DIR=$(RELEASE_ECO) REPORTS_DIR=$(RELEASE_ECO) OBJECTS_DIR=$(RELEASE_ECO)/objects ECO_DIR=$(RELEASE_ECO) \
+	  SPARES_BASE_DB=$(RELEASE_ECO)/7_patch.odb > /dev/null \
+	  || { tail -30 $(RELEASE_ECO)/7_spares.log; exit 1; }
+	@grep "^spares:" $(RELEASE_ECO)/7_spares.log
+
+$(RELEASE_ECO)/7_eco.odb: $(RELEASE_ECO)/7_spares.odb $(PROJECT_DIR)/flow/scripts/eco.tcl
+	@echo "eco: release 1.2, log in $(RELEASE_ECO)/7_eco.log"
 	@$(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  LOG_DIR=$(RELEASE_ECO) REPORTS_DIR=$(RELEASE_ECO) OBJECTS_DIR=$(RELEASE_ECO)/objects ECO_DIR=$(RELEASE_ECO) \
-	  ECO_DB=$(RELEASE_ECO)/7_patch.odb ECO_SPEF=$(RELEASE_ECO)/7_patch.spef ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
+	  ECO_DB=$(RELEASE_ECO)/7_spares.odb ECO_SPEF=$(RELEASE_ECO)/7_spares.spef ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
 	  || { tail -30 $(RELEASE_ECO)/7_eco.log; exit 1; }
 	@grep "^eco:" $(RELEASE_ECO)/7_eco.log
 
@@ -357,39 +406,46 @@ $(RELEASE_ECO)/csitx.lef: $(RELEASE_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/w
 .PHONY: release-eco
 release-eco: $(RELEASE_ECO)/7_eco.gds $(RELEASE_ECO)/csitx.lef
 
-# Equivalence of the release 1.1 top with its RTL
+# Equivalence of the release 1.2 top with its RTL
 # The slice is compared at its pins through its Liberty view, so only the spine's RTL is read. Scan is held off and
-# the chain outputs are left out, as at the slice.
+# the chain outputs are left out, as at the slice. The spare cells drive nothing, so no compared point reaches them.
 RELEASE_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE_FILES))
 .PHONY: equiv-release
-equiv-release: $(RELEASE_ECO)/7_eco.odb $(BUILD_DIR)/csitx_1_1/synth.v
-	$(call equiv_check,$(RELEASE_DIR)/equiv,csitx,$(RELEASE_ECO)/7_eco.v,$(BUILD_DIR)/csitx_1_1/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(BASE_SLICE)/csitx_slice_slow.lib,$(RELEASE_SPINE_FILES))
+equiv-release: $(RELEASE_ECO)/7_eco.odb $(BUILD_DIR)/csitx_1_2/synth.v
+	$(call equiv_check,$(RELEASE_DIR)/equiv,csitx,$(RELEASE_ECO)/7_eco.v,$(BUILD_DIR)/csitx_1_2/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(BASE_SLICE)/csitx_slice_slow.lib,$(RELEASE_SPINE_FILES))
 
-# Changes of the release 1.1 ECO
-# Every cell and net that differs from the base must be listed by the patch or by its repair rounds, and the top's
-# abstract must equal the base's.
+# Changes of the release 1.2 ECO
+# Every cell and net that differs from release 1.1's routed top must be listed by the patch, the spare stage or the
+# repair rounds, and the top's abstract must equal release 1.1's.
+RELEASE_CHANGES = $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_spares_changes.txt $(RELEASE_ECO)/7_eco_changes.txt
 .PHONY: release-report
-release-report: $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/csitx.lef $(BASE_ECO)/7_eco.def $(BASE_ECO)/csitx.lef
-	python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE_ECO)/7_eco.def --eco $(RELEASE_ECO)/7_eco.def \
-	  --changes $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_eco_changes.txt --report $(RELEASE_DIR)/changes.txt
-	@cmp -s $(BASE_ECO)/csitx.lef $(RELEASE_ECO)/csitx.lef || \
-	  { echo "eco report: FAIL, the top's LEF differs from release 1.0's"; diff $(BASE_ECO)/csitx.lef $(RELEASE_ECO)/csitx.lef | head -20; exit 1; }
-	@echo "eco report: the top's LEF equals release 1.0's (size, pins and obstructions)"
+release-report: $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/csitx.lef $(BASE11_ECO)/7_eco.def $(BASE11_ECO)/csitx.lef
+	python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE11_ECO)/7_eco.def --eco $(RELEASE_ECO)/7_eco.def \
+	  --changes $(RELEASE_CHANGES) --report $(RELEASE_DIR)/changes.txt
+	@cmp -s $(BASE11_ECO)/csitx.lef $(RELEASE_ECO)/csitx.lef || \
+	  { echo "eco report: FAIL, the top's LEF differs from release 1.1's"; diff $(BASE11_ECO)/csitx.lef $(RELEASE_ECO)/csitx.lef | head -20; exit 1; }
+	@echo "eco report: the top's LEF equals release 1.1's (size, pins and obstructions)"
 
 # Change report on a broken copy
-# A copy of the ECO layout moves one cell that neither the patch nor its repair touched, and the report must fail on it.
+# A copy of the ECO layout moves one cell that neither the patch, the spares nor the repair touched, and the report
+# must fail on it.
 REPORT_CASES = $(RELEASE_DIR)/report_cases
 .PHONY: test-release-report
-test-release-report: $(RELEASE_ECO)/7_eco.odb $(BASE_ECO)/7_eco.def
+test-release-report: $(RELEASE_ECO)/7_eco.odb $(BASE11_ECO)/7_eco.def
 	python3 $(PROJECT_DIR)/tests/cases/eco_report/make_cases.py --def $(RELEASE_ECO)/7_eco.def \
-	  --changes $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_eco_changes.txt --folder $(REPORT_CASES)
-	@if python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE_ECO)/7_eco.def --eco $(REPORT_CASES)/cell_moved.def \
-	  --changes $(RELEASE_ECO)/7_patch_changes.txt $(RELEASE_ECO)/7_eco_changes.txt --report $(REPORT_CASES)/changes.txt \
+	  --changes $(RELEASE_CHANGES) --folder $(REPORT_CASES)
+	@if python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE11_ECO)/7_eco.def --eco $(REPORT_CASES)/cell_moved.def \
+	  --changes $(RELEASE_CHANGES) --report $(REPORT_CASES)/changes.txt \
 	  > $(REPORT_CASES)/cell_moved.log 2>&1; then echo "cell_moved passed the change report"; exit 1; fi
 	@cat $(REPORT_CASES)/cell_moved.log
 	@grep -q "MISS  cell $$(cat $(REPORT_CASES)/cell_moved.txt) moved" $(REPORT_CASES)/cell_moved.log || \
 	  { echo "cell_moved failed for another reason"; exit 1; }
 	@grep -q "FAIL, 1 changes outside" $(REPORT_CASES)/cell_moved.log || { echo "cell_moved missed more than one change"; exit 1; }
+
+# Base views
+# The base's own make call is cheap when nothing changed, and touches a view only when it rebuilds it.
+$(BASE_ECO)/7_eco.odb $(BASE_ECO)/7_eco.v $(BASE_ECO)/7_eco.def $(BASE_ECO)/7_eco.spef $(BASE_ECO)/csitx.lef: $(BASE_SRC)/Makefile FORCE
+	@$(MAKE) --no-print-directory base
 
 # Flat timing on a partition constraint set that assumes too little insertion
 # A copy of the slice's SDC assumes 100 ps at the slice clock pin, less than the top's tree gives, and flat timing
@@ -409,7 +465,7 @@ test-flat-latency:
 	@grep -q "FAIL.*insertion to u_slice.*/clk_core" $(LATENCY_CASES)/flat_timing.log || \
 	  { echo "the copy assuming 100 ps failed for another reason"; exit 1; }
 
-# Release 1.1 views of the top, one corner a session
+# Release 1.2 views of the top, one corner a session
 RELEASE_VIEWS = $(RELEASE_DIR)/views
 $(RELEASE_VIEWS)/csitx_slow.lib: $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
 	rm -rf $(RELEASE_VIEWS)
@@ -420,10 +476,57 @@ $(RELEASE_VIEWS)/csitx_slow.lib: $(RELEASE_ECO)/7_eco.odb $(RELEASE_ECO)/7_eco.s
 	    RESULTS_DIR=$(RELEASE_VIEWS) LOG_DIR=$(RELEASE_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
 	done
 
-# Release 1.1 sign-off
+# Reset-domain crossings
+# Every flop whose data or clock-gate enable reaches an internal reset through logic alone must be cleared by that
+# reset or stand in the script's list. Release 1.2's synthesized and routed netlists must pass, and release 1.1's
+# routed netlist must fail on its known crossing, the cut count.
+RESET_CROSSINGS = $(PYTHON) $(PROJECT_DIR)/scripts/reset_crossings.py --top csitx --hold scan_mode=0 --hold scan_en=0 \
+  --list $(PROJECT_DIR)/scripts/reset_crossings.toml $(addprefix --lib ,$(CHECK_LIBS))
+RESET_CROSSINGS_DIR = $(RELEASE_DIR)/reset_crossings
+.PHONY: reset-crossings test-reset-crossings
+reset-crossings: $(BUILD_DIR)/csitx_1_2/synth.v $(RELEASE_ECO)/7_eco.odb
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	$(RESET_CROSSINGS) --lib $(BASE_SLICE)/csitx_slice_slow.lib --netlist $(BUILD_DIR)/csitx_1_2/synth.v \
+	  > $(RESET_CROSSINGS_DIR)/synth.log 2>&1 || { tail -30 $(RESET_CROSSINGS_DIR)/synth.log; exit 1; }
+	@tail -1 $(RESET_CROSSINGS_DIR)/synth.log
+	$(RESET_CROSSINGS) --lib $(BASE_SLICE)/csitx_slice_slow.lib --netlist $(RELEASE_ECO)/7_eco.v \
+	  > $(RESET_CROSSINGS_DIR)/layout.log 2>&1 || { tail -30 $(RESET_CROSSINGS_DIR)/layout.log; exit 1; }
+	@tail -1 $(RESET_CROSSINGS_DIR)/layout.log
+
+test-reset-crossings: $(BASE11_ECO)/7_eco.v
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/reset_crossings/run_cases.py --platform $(PLATFORM_DIR) --folder $(RESET_CROSSINGS_DIR)/cases
+	@if $(RESET_CROSSINGS) --lib $(BASE_SLICE)/csitx_slice_slow.lib --netlist $(BASE11_ECO)/7_eco.v \
+	  > $(RESET_CROSSINGS_DIR)/release_1_1.log 2>&1; then \
+	  echo "reset crossings: FAIL, release 1.1's routed netlist passes"; exit 1; fi
+	@grep -q "pending_counts.*NOT LISTED" $(RESET_CROSSINGS_DIR)/release_1_1.log || \
+	  { echo "reset crossings: FAIL, release 1.1's netlist failed without naming the cut count"; tail -5 $(RESET_CROSSINGS_DIR)/release_1_1.log; exit 1; }
+	@grep "NOT LISTED\|FAIL" $(RESET_CROSSINGS_DIR)/release_1_1.log
+	@echo "reset crossings: release 1.1's routed netlist fails on the cut count, as expected"
+
+# Reset-domain crossings before layout
+# CI has no slice views, so both releases are synthesized with the slice as a black box whose pins come from its RTL.
+$(eval $(call synthesis_rules,csitx_1_1-box,csitx,$(RELEASE11_FILES),$(CSITX_SDC),csitx_slice,))
+$(eval $(call synthesis_rules,csitx_1_2-box,csitx,$(RELEASE_FILES),$(CSITX_SDC),csitx_slice,))
+.PHONY: reset-crossings-box
+reset-crossings-box: $(BUILD_DIR)/csitx_1_1-box/synth.v $(BUILD_DIR)/csitx_1_2-box/synth.v
+	@mkdir -p $(BUILD_DIR)/reset_crossings
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/reset_crossings/run_cases.py --platform $(PLATFORM_DIR) --folder $(BUILD_DIR)/reset_crossings/cases
+	$(RESET_CROSSINGS) --box $(PROJECT_DIR)/rtl/csitx_slice.sv --netlist $(BUILD_DIR)/csitx_1_2-box/synth.v \
+	  > $(BUILD_DIR)/reset_crossings/release_1_2.log 2>&1 || { tail -30 $(BUILD_DIR)/reset_crossings/release_1_2.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/reset_crossings/release_1_2.log
+	@if $(RESET_CROSSINGS) --box $(PROJECT_DIR)/rtl/csitx_slice.sv --netlist $(BUILD_DIR)/csitx_1_1-box/synth.v \
+	  > $(BUILD_DIR)/reset_crossings/release_1_1.log 2>&1; then \
+	  echo "reset crossings: FAIL, release 1.1's netlist passes"; exit 1; fi
+	@grep -q "pending_counts.*NOT LISTED" $(BUILD_DIR)/reset_crossings/release_1_1.log || \
+	  { echo "reset crossings: FAIL, release 1.1's netlist failed without naming the cut count"; exit 1; }
+	@echo "reset crossings: release 1.1's netlist fails on the cut count, as expected"
+
+# Release 1.2 sign-off
 # The slice is release 1.0's, signed off from the base's build folder. The top is the ECO's. The project's own checks
 # read the same layouts: flat timing, the hand-off and flat timing on it, the budget table, scan shift, the four-state
-# run on the release's RTL and netlists, the targets, the equivalence of the ECO netlist and the change report.
+# run on the release's RTL and netlists, the targets, the reset-domain crossings, the equivalence of the ECO netlist,
+# the change report and the bench on the RTL of the earlier releases.
 RELEASE_FLAT = FLAT_TOP_NETLIST=$(RELEASE_ECO)/7_eco.v FLAT_TOP_SPEF=$(RELEASE_ECO)/7_eco.spef \
   FLAT_SLICE_NETLIST=$(BASE_BUILD)/slice/eco/7_eco.v FLAT_SLICE_SPEF=$(BASE_BUILD)/slice/eco/7_eco.spef
 RELEASE_HANDOFF = HANDOFF_DIR=$(RELEASE_DIR)/handoff HANDOFF_SLICE_ECO=$(BASE_BUILD)/slice/eco HANDOFF_SLICE_VIEWS=$(BASE_SLICE) \
@@ -432,9 +535,9 @@ RELEASE_TARGETS = python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(
   --slice-netlist $(BASE_BUILD)/slice/eco/7_eco.v --top-def $(RELEASE_ECO)/7_eco.def --top-netlist $(RELEASE_ECO)/7_eco.v \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(BASE_SLICE)/csitx_slice.lef \
   --slice-limits $(PROJECT_DIR)/signoff/slice.limits.toml --top-limits $(PROJECT_DIR)/signoff/csitx.limits.toml
-RELEASE_STEPS = release-cases-1-0 release-report test-release-report equiv-release release-signoff-slice release-signoff-csitx \
-  release-flat-timing release-handoff release-flat-timing-handoff release-budget-check release-scan-shift \
-  release-four-state release-check-targets
+RELEASE_STEPS = release-cases-1-0 release-cases-1-1 reset-crossings test-reset-crossings release-report \
+  test-release-report equiv-release release-signoff-slice release-signoff-csitx release-flat-timing release-handoff \
+  release-flat-timing-handoff release-budget-check release-scan-shift release-four-state release-check-targets
 .PHONY: release-signoff $(RELEASE_STEPS)
 release-signoff: release-eco $(RELEASE_VIEWS)/csitx_slow.lib
 	@passed=0; failed=0; \
@@ -450,7 +553,7 @@ release-signoff-slice: base
 	$(SIGNOFF) run signoff/slice.toml -D views=build/base_1_0/build -j $(THREADS) --out $(RELEASE_DIR)/signoff_slice
 
 release-signoff-csitx: release-eco
-	$(SIGNOFF) run signoff/csitx_1_1.toml -j $(THREADS) --out $(RELEASE_DIR)/signoff_csitx
+	$(SIGNOFF) run signoff/csitx_1_2.toml -j $(THREADS) --out $(RELEASE_DIR)/signoff_csitx
 
 release-flat-timing: release-eco
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(RELEASE_DIR)/flat $(RELEASE_FLAT)
@@ -463,7 +566,7 @@ release-flat-timing-handoff:
 	  FLAT_DIR=$(RELEASE_DIR)/flat
 
 release-budget-check: release-eco
-	$(MAKE) --no-print-directory budget-table BUDGET_STAGE=after BUDGET_RUN=release-1-1 BUDGET_DIR=$(RELEASE_DIR)/budget \
+	$(MAKE) --no-print-directory budget-table BUDGET_STAGE=after BUDGET_RUN=release-1-2 BUDGET_DIR=$(RELEASE_DIR)/budget \
 	  BUDGET_TABLE=$(RELEASE_DIR)/budget_after.rst $(RELEASE_FLAT)
 
 release-scan-shift: release-eco
@@ -471,38 +574,75 @@ release-scan-shift: release-eco
 	  --folder $(RELEASE_DIR)/verif/scan_csitx
 
 release-four-state: release-eco
-	$(FOUR_STATE) --design csitx_1_1 --bench $(RELEASE_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	$(FOUR_STATE) --design csitx_1_2 --bench $(RELEASE_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
 	  --slice-netlist $(BASE_BUILD)/slice/eco/7_eco.v --csitx-netlist $(RELEASE_ECO)/7_eco.v \
 	  --folder $(RELEASE_DIR)/verif/four_state
 
 release-check-targets: release-eco
 	$(RELEASE_TARGETS)
 
-# Release 1.1 cases on the RTL of release 1.0
-# A copy of the project holds release 1.0's RTL and release 1.1's bench. The cases for the three faults must fail
-# there, and the bench's error lines are kept for the run record.
-CASES_1_0 = $(RELEASE_DIR)/cases_1_0
-.PHONY: release-cases-1-0
-release-cases-1-0: $(RELEASE_SRC)/applied
-	rm -rf $(CASES_1_0)
-	mkdir -p $(CASES_1_0)/project/tests
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/designs $(PROJECT_DIR)/signoff $(CASES_1_0)/project/
-	cp -r $(RELEASE_SRC)/tb $(CASES_1_0)/project/
-	ln -s $(PROJECT_DIR)/tests/cases $(CASES_1_0)/project/tests/cases
-	@if cd $(CASES_1_0)/project && $(SIGNOFF) run signoff/csitx.toml --only design,bench -j $(THREADS) \
-	  --out $(CASES_1_0)/out > $(CASES_1_0)/signoff.log 2>&1; then \
-	  echo "release cases: FAIL, the bench of release 1.1 passes on the RTL of release 1.0"; exit 1; fi
-	@grep -h "^ERROR" $(CASES_1_0)/out/bench/*.log | sort -k2 -n | tee $(CASES_1_0)/errors.txt
-	@for run in regs reset_core reset_ppi reset_reg; do \
-	  grep -q "^ERROR" $(CASES_1_0)/out/bench/run.test=$$run.log || { echo "release cases: FAIL, $$run passes on release 1.0"; exit 1; }; \
+# Release 1.2's bench on the RTL of earlier releases
+# A copy of the project holds an earlier release's RTL and release 1.2's bench. The runs named as failing must fail
+# there, with the bench's error lines kept for the run record, and every other run must pass.
+# Arguments: name, folder of the RTL, runs that must fail, what the failures show
+define release_cases
+.PHONY: release-cases-$(1)
+release-cases-$(1): $(RELEASE_SRC)/applied $(RELEASE11_SRC)/applied
+	rm -rf $(RELEASE_DIR)/cases_$(1)
+	mkdir -p $(RELEASE_DIR)/cases_$(1)/project/tests
+	cp -r $(2) $(PROJECT_DIR)/designs $(PROJECT_DIR)/signoff $(RELEASE_DIR)/cases_$(1)/project/
+	cp -r $(RELEASE_SRC)/tb $(RELEASE_DIR)/cases_$(1)/project/
+	ln -s $(PROJECT_DIR)/tests/cases $(RELEASE_DIR)/cases_$(1)/project/tests/cases
+	@if cd $(RELEASE_DIR)/cases_$(1)/project && $(SIGNOFF) run signoff/csitx.toml --only design,bench -j $(THREADS) \
+	  --out $(RELEASE_DIR)/cases_$(1)/out > $(RELEASE_DIR)/cases_$(1)/signoff.log 2>&1; then \
+	  echo "release cases: FAIL, the bench of release 1.2 passes on the RTL of $(1)"; exit 1; fi
+	@grep -h "^ERROR" $(RELEASE_DIR)/cases_$(1)/out/bench/*.log | sort -k2 -n | tee $(RELEASE_DIR)/cases_$(1)/errors.txt
+	@for run in $(3); do \
+	  grep -q "^ERROR" $(RELEASE_DIR)/cases_$(1)/out/bench/run.test=$$$$run.log || { echo "release cases: FAIL, $$$$run passes on $(1)"; exit 1; }; \
 	done
-	@for run in workload lossless lossy rate edges frames burst stall; do \
-	  ! grep -q "^ERROR" $(CASES_1_0)/out/bench/run.test=$$run.log || { echo "release cases: FAIL, $$run fails on release 1.0"; exit 1; }; \
+	@for run in $(filter-out $(3),$(BENCH_RUNS)); do \
+	  ! grep -q "^ERROR" $(RELEASE_DIR)/cases_$(1)/out/bench/run.test=$$$$run.log || { echo "release cases: FAIL, $$$$run fails on $(1)"; exit 1; }; \
 	done
-	@echo "release cases: the bench of release 1.1 fails on the RTL of release 1.0 in regs, reset_core, reset_ppi and reset_reg alone"
+	@echo "release cases: the bench of release 1.2 fails on the RTL of $(1) in $(3) alone, $(4)"
+endef
+BENCH_RUNS = workload lossless lossy rate edges frames burst stall reset_core reset_ppi reset_reg regs
+$(eval $(call release_cases,1-0,$(PROJECT_DIR)/rtl,regs reset_core reset_ppi reset_reg,release 1.1's errata and the ID))
+$(eval $(call release_cases,1-1,$(RELEASE11_SRC)/rtl,regs,the ID alone: the reset-phase cases pass there in zero-delay simulation))
 
-# Layout picture of release 1.1's top
-doc/images/csitx_1_1.png: $(RELEASE_ECO)/7_eco.def $(PROJECT_DIR)/flow/scripts/picture.tcl
+# Metal-only change on the spare cells, a trial
+# A small test change reconnects spare cells on release 1.2's routed top with every cell held in place. The
+# sign-off command's frozen check, holding the base layers, must pass on it and fail on a copy with one cell moved
+# by one site. The trial is not released.
+SPARE_TRIAL = $(RELEASE_DIR)/spare_trial
+.PHONY: spare-trial
+spare-trial: $(RELEASE_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/eco_metal.tcl $(PROJECT_DIR)/eco/spare_trial.tcl
+	rm -rf $(SPARE_TRIAL)
+	mkdir -p $(SPARE_TRIAL)
+	@$(RELEASE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_metal.tcl RUN_LOG_NAME_STEM=8_metal \
+	  LOG_DIR=$(SPARE_TRIAL) REPORTS_DIR=$(SPARE_TRIAL) OBJECTS_DIR=$(SPARE_TRIAL)/objects ECO_DIR=$(SPARE_TRIAL) \
+	  METAL_BASE_DB=$(RELEASE_ECO)/7_eco.odb METAL_CHANGE_FILE=$(PROJECT_DIR)/eco/spare_trial.tcl > /dev/null \
+	  || { tail -30 $(SPARE_TRIAL)/8_metal.log; exit 1; }
+	@grep "^metal:" $(SPARE_TRIAL)/8_metal.log
+	python3 $(PROJECT_DIR)/tests/cases/eco_report/make_cases.py --def $(SPARE_TRIAL)/8_metal.def \
+	  --changes $(SPARE_TRIAL)/8_metal_changes.txt --folder $(SPARE_TRIAL)/moved
+	$(SIGNOFF) run eco/spare_trial.toml --only frozen -j $(THREADS) --out $(SPARE_TRIAL)/frozen_pass \
+	  | tee $(SPARE_TRIAL)/frozen_pass.log
+	@if $(SIGNOFF) run eco/spare_trial.toml -D layout=$(SPARE_TRIAL)/moved/cell_moved.def --only frozen -j $(THREADS) \
+	  --out $(SPARE_TRIAL)/frozen_fail > $(SPARE_TRIAL)/frozen_fail.log 2>&1; then \
+	  echo "spare trial: FAIL, the copy with a moved cell passes the frozen check"; exit 1; fi
+	@grep -A3 "FAIL  frozen" $(SPARE_TRIAL)/frozen_fail.log
+	@grep -q "$$(cat $(SPARE_TRIAL)/moved/cell_moved.txt | sed 's/[][\\]/./g')" $(SPARE_TRIAL)/frozen_fail.log || \
+	  { echo "spare trial: FAIL, the frozen check failed without naming the moved cell"; exit 1; }
+	@echo "spare trial: the metal-only change keeps the base layers, and a moved cell fails the frozen check"
+
+# Layout picture of release 1.2's top
+doc/images/csitx_1_2.png: $(RELEASE_ECO)/7_eco.def $(PROJECT_DIR)/flow/scripts/picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(BASE_SLICE)/csitx_slice.lef" \
 	  PICTURE_RESOLUTION=0.5 $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE_DIR)/picture.log 2>&1
+
+# Spare cell table of the top for the integration notes
+# It is taken from the spare stage's list and committed with its generator named in its first line.
+$(RELEASE_ECO)/7_spares.csv: $(RELEASE_ECO)/7_spares.odb ;
+doc/spare_cells.rst: $(RELEASE_ECO)/7_spares.csv scripts/spare_table.py
+	python3 scripts/spare_table.py $< $@

@@ -11,6 +11,7 @@ u_restart.core_request*
 u_restart.hold*
 u_restart.link_run*
 u_merge.rst_n*
+u_merge.number_clear*
 u_merge.frame_number*
 u_core_events.pending_counts*
 u_core_events.pending_flags[[]5]*

@@ -83,24 +83,34 @@ diff -ruN a/rtl/spine_merge.sv b/rtl/spine_merge.sv
    input  logic              scan_mode,
    input  logic              hold,
  
-@@ -139,8 +139,10 @@
+@@ -113,6 +113,7 @@
+   logic [1:0]      last_frame;
+   logic [11:0]     expected_line;
+   logic [15:0]     frame_number;
++  logic            number_clear;
+   logic [15:0]     frame_number_next;
+ 
+   settings_t       table_entry [4];
+@@ -139,8 +140,12 @@
  
    // Clear the merge in a link restart
    // The combined reset is registered once, as it reaches every control flop of the merge and its fetch units.
 +  // It takes the core reset through hold and the restart's synchronized copy, never from the reset net, so the
-+  // merge and its frame number clear at one edge, after the restart has read the count of frames in flight.
++  // merge clears after the restart has read the count of frames in flight. The frame number clears at the same
++  // edge, from its own register of that copy.
    always_ff @(posedge clk_core) begin
 -    rst_n <= core_rst_n && !hold;
 +    rst_n <= !core_reset_seen && !hold;
++    number_clear <= core_reset_seen;
    end
  
    // Fetch each slice's segment
-@@ -391,7 +393,7 @@
+@@ -391,7 +396,7 @@
    assign frame_number_next = frame_number == 16'hFFFF ? 16'd1 : frame_number + 16'd1;
  
    always_ff @(posedge clk_core) begin
 -    if (!core_rst_n) begin
-+    if (core_reset_seen) begin
++    if (number_clear) begin
        frame_number <= '0;
      end else if (state == OPEN && fire) begin
        frame_number <= frame_number_next;
@@ -214,7 +224,7 @@ diff -ruN a/rtl/spine_restart.sv b/rtl/spine_restart.sv
        enter_count <= '0;
      end else begin
        enter_count <= enter_count + 3'd1;
-@@ -126,8 +140,9 @@
+@@ -126,18 +140,28 @@
    end
  
    // Drive the core side outputs
@@ -223,9 +233,30 @@ diff -ruN a/rtl/spine_restart.sv b/rtl/spine_restart.sv
 -    if (!core_rst_n) begin
 +    if (!core_rst_n || core_reset_seen) begin
        core_request <= 1'b1;
-       hold <= 1'b1;
+-      hold <= 1'b1;
        link_run <= 1'b0;
-@@ -167,10 +182,10 @@
+     end else begin
+       core_request <= core_state == CORE_CUT || (core_state == CORE_REQUEST && !done_seen);
+-      hold <= core_state == CORE_CUT || core_state == CORE_REQUEST || (core_state == CORE_RELEASE && done_seen);
+       link_run <= core_state == CORE_RUN && !ppi_request_seen;
+     end
+   end
+ 
++  // Hold the merge and the slices
++  // hold takes a core reset from the synchronized copy alone, as the cut count does, so the merge is cleared
++  // only after the count has read its frames in flight. The slices take the reset pin's own edge as well.
++  always_ff @(posedge clk_core) begin
++    if (core_reset_seen) begin
++      hold <= 1'b1;
++    end else begin
++      hold <= core_state == CORE_CUT || core_state == CORE_REQUEST || (core_state == CORE_RELEASE && done_seen);
++    end
++  end
++
+   for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
+     always_ff @(posedge clk_core) begin
+       slice_rst_n[slice] <= core_rst_n && !hold;
+@@ -167,10 +191,10 @@
    assign frame_end_taken = frame_end_count_seen != frame_end_count;
  
    // Count the frames that the restart cuts

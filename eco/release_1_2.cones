@@ -10,6 +10,8 @@ u_restart.enter_count*
 u_restart.core_request*
 u_restart.hold*
 u_restart.link_run*
+u_restart.core_reset_registered*
+u_restart.slice_rst_n*
 u_merge.rst_n*
 u_merge.number_clear*
 u_merge.frame_number*

@@ -183,21 +183,22 @@ diff -ruN a/rtl/spine_restart.sv b/rtl/spine_restart.sv
  
    input  logic       clk_ppi,
    input  logic       ppi_rst_n,
-@@ -47,6 +48,7 @@
+@@ -47,6 +48,8 @@
    logic [1:0]  frame_end_count_seen;
    logic [1:0]  frame_end_count;
    logic        cut_now;
 +  logic        core_running;
++  logic        core_reset_registered;
  
    ppi_state_t  ppi_state;
    logic        settle_count;
-@@ -79,10 +81,22 @@
+@@ -79,10 +82,22 @@
      .q(core_request_seen)
    );
  
 +  // See the core reset through a synchronizer
-+  // The core side's state, the merge's frame number and the cut count take a core reset only from its
-+  // output, so they all act at one edge and none of them samples the reset's asynchronous assertion.
++  // The core side's state, the cut count and hold take a core reset only from its output, so none of them
++  // samples the reset's asynchronous assertion, and the merge, cleared through hold, clears after the count.
 +  sync_bit u_core_reset_sync (
 +    .clk(clk_core),
 +    .rst_n(1'b1),
@@ -215,7 +216,7 @@ diff -ruN a/rtl/spine_restart.sv b/rtl/spine_restart.sv
        core_state <= CORE_REQUEST;
      end else begin
        case (core_state)
-@@ -118,7 +132,7 @@
+@@ -118,29 +133,47 @@
  
    // Let a frame start accepted as pix_ready fell reach the frame count before the cut
    always_ff @(posedge clk_core) begin
@@ -224,14 +225,22 @@ diff -ruN a/rtl/spine_restart.sv b/rtl/spine_restart.sv
        enter_count <= '0;
      end else begin
        enter_count <= enter_count + 3'd1;
-@@ -126,18 +140,28 @@
+     end
    end
  
++  // Register the reset's own edge
++  // It covers the edge between a short reset's release and the synchronized copy, so the core side's outputs and
++  // the slice resets never let go in between.
++  always_ff @(posedge clk_core) begin
++    core_reset_registered <= !core_rst_n;
++  end
++
    // Drive the core side outputs
-+  // The reset holds them from its first edge, and its synchronized copy until the state has followed.
++  // The reset holds them from its first edge, and its registered and synchronized copies until the state has
++  // followed.
    always_ff @(posedge clk_core) begin
 -    if (!core_rst_n) begin
-+    if (!core_rst_n || core_reset_seen) begin
++    if (!core_rst_n || core_reset_registered || core_reset_seen) begin
        core_request <= 1'b1;
 -      hold <= 1'b1;
        link_run <= 1'b0;
@@ -255,8 +264,12 @@ diff -ruN a/rtl/spine_restart.sv b/rtl/spine_restart.sv
 +
    for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
      always_ff @(posedge clk_core) begin
-       slice_rst_n[slice] <= core_rst_n && !hold;
-@@ -167,10 +191,10 @@
+-      slice_rst_n[slice] <= core_rst_n && !hold;
++      slice_rst_n[slice] <= core_rst_n && !core_reset_registered && !core_reset_seen && !hold;
+     end
+   end
+ 
+@@ -167,10 +200,10 @@
    assign frame_end_taken = frame_end_count_seen != frame_end_count;
  
    // Count the frames that the restart cuts

@@ -15,8 +15,8 @@ gds = "build/release_1_2/eco/7_eco.gds"
 [frozen]
 start = "build/base_1_1/build/release_1_1/eco/7_eco.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_restart.u_core_reset_sync.*", "u_merge.number_clear*", "u_config_cdc.u_core_reset_sync.*", "spare_*"]
-reason = "release 1.2 is a functional ECO on the routed top of release 1.1: its five new registers and the spare flops join the clock tree's leaves, and nothing else of the tree may change"
+except = ["u_restart.u_core_reset_sync.*", "u_restart.core_reset_registered*", "u_merge.number_clear*", "u_config_cdc.u_core_reset_sync.*", "spare_*"]
+reason = "release 1.2 is a functional ECO on the routed top of release 1.1: its six new registers and the spare flops join the clock tree's leaves, and nothing else of the tree may change"
 
 # Modes
 [[mode]]

@@ -292,3 +292,314 @@ documents. Its findings, and what was done with each:
 * Points that depend on RTL outside the diff (the core reset's target state, the merge held in reset through
   the restart, the flush waiting for the output stage, the open flag falling on the push, eight cycles of
   ``CORE_ENTER``, and the register side's resend) were read in the RTL and hold.
+
+Release 1.2 review
+------------------
+
+Release 1.2 is a second functional ECO on the routed top. It removes the reset-domain crossings that release 1.1
+added, where a flop that outlives a reset had the reset net in its data. The reset-crossing check
+(``scripts/reset_crossings.py``) found two of them on release 1.1's netlist, and a reading of the reset paths found
+the second-order cases that the check does not follow. The edges E0, E1 and so on, and P1, are those of the Clocks,
+modes and resets section of the specification.
+
+The bench's ``reset_core``, ``reset_ppi`` and ``reset_reg`` runs end with each reset asserted at eight phases of its
+clock in mid-traffic. A zero-delay simulation cannot show a flop that samples the assertion going metastable, or two
+flops that take it at different edges, so these steps pass on release 1.1 too. They hold the outcome to the
+specification on both sides of every edge and check the windows. The crossings themselves are covered by the
+reset-crossing check and by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - During a restart that a PPI reset started, ``rst_core_n`` falls within the setup or hold window of a
+       ``clk_core`` edge. ``core_rst_n`` reached the cut count (``u_core_events.pending_counts``) and its flag
+       (``pending_flags[5]``) through logic alone, so each bit could settle on its own. ``DROPPED`` could gain any
+       count from none to seven, and ``STATUS`` bit 5 could disagree with it.
+     - medium
+     - The count takes the reset from ``u_restart.core_reset_seen``, a synchronizer's output, at E3.
+     - ``make reset-crossings`` on the synthesized and routed netlists, ``make test-reset-crossings`` (the check
+       must fail on release 1.1's routed netlist and name the count), ``reset_core``
+   * - C2
+     - ``rst_core_n`` close to a ``clk_core`` edge reached the set-valid flag (``u_config_cdc.active_valid``)
+       through logic alone, so the flag could settle late and apart from the acknowledge that shares its clear.
+     - low
+     - The flag and the acknowledge take the reset from ``u_config_cdc.u_core_reset_sync``, and the core takes no
+       set while it shows the reset.
+     - ``make reset-crossings``, ``make test-reset-crossings``, ``reset_core``, ``reset_reg``
+   * - C3
+     - The restart's core state took ``core_rst_n`` as a synchronous clear. An assertion close to E1 could give
+       each of its three bits its next or its reset value, and from ``CORE_RUN`` the mix can read as
+       ``CORE_CUT``, which counts the frames of a plain core reset in ``DROPPED``.
+     - low
+     - The state takes the reset from ``u_restart.core_reset_seen``.
+     - reading only
+   * - C4
+     - The frame number was cleared by ``core_rst_n`` at E1, and the merge's registered clear sampled the same
+       assertion. Close to E1 some bits of the number could clear while the clear missed the edge, and the merge
+       then pushed a Frame End with a partly cleared number.
+     - low
+     - The number is cleared at E4 by ``u_merge.number_clear``, a register of ``u_restart.core_reset_seen``, at
+       the edge at which the merge's registered clear, another register of it, stops the merge's pushes.
+     - ``reset_core`` (every Frame End must repeat its Frame Start's number), reading
+   * - C5
+     - ``flush_seen`` was cleared by ``ppi_rst_n``. A PPI reset close to an edge during a flush could clear it
+       apart from the state and count the cut frame a second time.
+     - low
+     - ``flush_seen`` has no reset.
+     - ``reset_ppi`` (PPI reset during a restart that a core reset started), reading
+   * - C6
+     - ``output_frame_end`` was cleared by ``ppi_rst_n``. Close to P1 it could clear while ``ppi_request_hs`` did
+       not, and the PHY took a Frame End that ``FRAMES`` and the Gray count of Frame Ends missed.
+     - low
+     - ``output_frame_end`` has no reset and loads with ``ppi_data``.
+     - ``reset_ppi``, reading
+   * - C7
+     - In the RTL that was first reviewed, ``u_restart.core_reset_seen`` was a single flop of ``core_rst_n`` that
+       fed the state, the cut count, the frame number and the merge's clear. Its settling time was a cycle less
+       the logic behind it, and a late settling could let the state leave ``CORE_ENTER`` while the count missed
+       the cut.
+     - low
+     - ``core_reset_seen`` is the output of a two-flop synchronizer (``u_restart.u_core_reset_sync``). The state
+       and the count act one edge later, at E3, and the frame number with the merge at E4 (C8).
+     - reading only
+   * - C8
+     - Found when the windows were derived again after the change of C7. ``hold`` took the assertion directly
+       and cleared the merge's count of frames in flight two edges later, while the cut count followed the
+       synchronizer. If ``hold`` took an assertion close to E1 at E1 and the synchronizer's first stage took it
+       at E2, the merge was cleared at E3 and the count read at E4. A core reset during a restart that a PPI
+       reset started then left the cut uncounted where a reset one edge later counts it. ``DROPPED`` and
+       ``STATUS`` bit 5 agreed.
+     - low
+     - ``hold`` takes a core reset from ``u_restart.core_reset_seen`` alone, like the cut count, and the frame
+       number is cleared by its own register of it (``u_merge.number_clear``). The count and ``hold`` act at
+       E3, the merge and the frame number at E4, and a late synchronizer moves all of them together. The
+       slices still clear from the pin's edge through ``slice_rst_n`` (see C9).
+     - reading, the phase steps of ``reset_core`` in zero-delay simulation, ``make reset-crossings``
+   * - C9
+     - Found by a second independent reading of the changes of C7 and C8 (below). With ``hold`` following the
+       synchronizer, a core reset that spans no ``clk_core`` edge released ``slice_rst_n`` for one edge between
+       the reset's end and the synchronized copy, and a runt pulse inside the window of E1 could raise
+       ``link_run`` for a cycle. Nothing was seen at the ports.
+     - low
+     - ``u_restart.core_reset_registered``, a register of ``core_rst_n``, joins the clear of ``core_request``,
+       ``link_run`` and the slice resets, and covers the edge between the reset's release and
+       ``core_reset_seen``.
+     - reading, the idle 0.4 ns core reset of ``reset_core``, ``make reset-crossings``
+
+Before the changes of items C7 and C8, the release was read by a reviewer who had no part in it and was given only
+the interface specification, the specification and the RTL diff. The reading found the following, and the change
+of item C7 answers item 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - 1
+     - The frame number was cleared one edge before the merge, so a Frame End pushed in the merge's last cycle
+       could carry 0.
+     - medium
+     - Fixed by the change of item C7 and kept by that of C8. The number is cleared with the merge, now at E4.
+       In the RTL that was read, the merge's push register took the registered clear in the cycle in which the
+       number was 0, so the case needed the late settling of item 2.
+     - ``reset_core``, reading
+   * - 2
+     - ``core_reset_seen`` was a single flop that sampled the assertion and fanned out to the state, the count
+       and the merge.
+     - low
+     - Fixed by the change of item C7.
+     - reading only
+   * - 3
+     - A PPI reset close to P1 can clear ``ppi_upper_valid`` one edge before ``ppi_request_hs``, and the PHY
+       takes a word of the cut packet with ``ppi_upper_valid`` at 0000.
+     - low
+     - Stands. The packet is cut in every case and the lanes stay in step. ``ppi_upper_valid`` keeps its reset so
+       that it is known after a reset, as the four-state run requires. The interface specification states the
+       outcome.
+     - reading only, ``make four-state``
+   * - 4
+     - The commit's acknowledge cannot fall during a core reset alone.
+     - low
+     - Stands, and the outcome differs from the one the reading gave. ``COMMIT`` reads 0 once the register side
+       sees the acknowledge. A ``COMMIT`` written during a core reset that came within about 45 ns after a take
+       copies the shadow registers only after the reset, so shadow writes made after it reach the set. No frame
+       uses a set that was not committed whole. The interface specification states the outcome and tells
+       software to write no shadow register while ``COMMIT`` reads 1.
+     - a simulation of the configuration crossing alone (reset 3 to 25 ns after a take gave the later shadow
+       value, 30 ns and more did not). No bench case.
+   * - 5
+     - The window in which a core reset and a register reset count as together was given for one order only.
+     - low
+     - The interface specification gives both orders, and the specification derives them.
+     - reading only (every run's power-up passes through the two together)
+   * - 6
+     - Which frames a core reset counts during a restart that a PPI reset started was unclear.
+     - low
+     - Stated: the PPI reset's count, every frame accepted at least one ``clk_core`` cycle before the reset whose
+       Frame End the PHY has not taken. With the count at E3, the merge's count already holds every such frame,
+       so the latency exception that the reading proposed does not arise.
+     - ``reset_core`` (both frames in flight, ``DROPPED`` rises by 2 after the window)
+   * - 7
+     - The merge pushes after a core reset, and the interface specification did not say so.
+     - low
+     - Stated. The last word that reaches the packet FIFO is the one decided in the cycle from E2 to E3. A word
+       decided from E3 to E4 is not pushed, because the merge's registered clear is already low. Every word
+       pushed was taken from the slices before they clear their outputs at E3.
+     - ``reset_core``, reading
+   * - 8
+     - ``flush_seen`` without a reset stands.
+     - none
+     - Agreed. Every split of the state, ``frame_open`` and ``flush_seen`` counts the cut frame once or not at all.
+     - ``reset_ppi``, reading
+   * - 9
+     - ``output_frame_end`` without a reset stands, provided that ``start_burst`` and ``advance`` hold no
+       ``ppi_rst_n``.
+     - none
+     - Agreed. The reset-crossing check would list ``output_frame_end`` if they did, and it lists no PPI-side flop.
+     - ``make reset-crossings``
+   * - 10
+     - The two views of the core reset in one domain meet only in ``pix_ready``.
+     - none
+     - Agreed. They are now the restart's and the configuration crossing's synchronizers, which can differ by one
+       edge, and they still meet only in ``pix_ready``.
+     - reading only
+   * - 11
+     - Windows checked against the change.
+     - none
+     - Derived again for the changes of items C7 and C8, which leave these bounds as they were. The core learns
+       of a PPI reset within one ``clk_ppi`` and three ``clk_core`` cycles, and a core reset counts the cut from
+       two ``clk_core`` cycles before then. The PPI side starts its flush one ``clk_ppi`` edge after it sees the
+       core's request, so that bound is one ``clk_core`` and four ``clk_ppi`` cycles, or three when the
+       synchronizer settles in its first cycle.
+     - ``reset_core`` and ``reset_ppi`` (steps on both sides of 6.892 ns and 11.780 ns)
+   * - 12
+     - The specification said that the state, the merge and the count act at one edge.
+     - low
+     - Corrected. The state, ``hold`` and the count act at E3, the merge and the frame number are cleared at E4,
+       and the count reads the merge's count before the clear.
+     - reading only
+   * - 13
+     - The code analysis used "old and reset codes" and did not cover ``PPI_RUN``.
+     - low
+     - Corrected. It uses the next and reset codes with the state encoding. A third PPI state arises only where
+       the next state is ``PPI_FLUSH`` or ``PPI_DONE``, and from ``PPI_RUN`` only once the core's request has
+       arrived.
+     - reading only
+   * - 14
+     - A single flop behind logic was said to settle as long as a synchronizer's first stage.
+     - low
+     - Corrected. It has less time. ``core_reset_seen`` is now a synchronizer's output, and the remaining
+       single-flop paths stand because every flop that a reset clears has the same exposure. No MTBF figure is
+       given.
+     - reading only
+   * - 15
+     - A wholly cleared frame number could still be pushed.
+     - medium
+     - Fixed with item 1.
+     - ``reset_core``, reading
+   * - 16
+     - The list of differences from release 1.1 missed the window for the register reset first and the
+       ``COMMIT`` readback, and the release of ``u_config_cdc.u_core_reset_sync`` is exactly two edges.
+     - low
+     - Corrected. The specification lists five differences, and both synchronizers of ``core_rst_n`` release
+       exactly two edges after it.
+     - reading only
+   * - 17
+     - The promise that a reset close to an edge acts as one edge earlier or later needs every sampling flop to
+       settle, and fails for items 2 and 3 and for the slice resets.
+     - low
+     - Corrected. The promise is stated under that condition, with the one case that differs, item 3. C8 was a
+       second until its fix. The slice resets one edge apart change nothing at the ports, because the restart
+       releases all four at one edge.
+     - reading only
+   * - 18
+     - The rows for a core reset together with a register reset, and during a restart that a PPI reset started,
+       were unclear.
+     - low
+     - Corrected with items 5 and 6.
+     - reading only
+
+After the changes of items C7 and C8, a second reviewer who had no part in the release read the change made after
+the first reading, with the first reading's findings, the release's RTL diff and both versions of the two files
+that changed. The reading walked the edges for an assertion just before and just after an edge, for a split between
+the direct samplers and the synchronizer, and for the shortest pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - 1
+     - Finding 1 of the first reading: the frame number and the merge now clear at one edge for every phase of
+       the pin, and a Frame End decided in the merge's last cycle carries its own number.
+     - none
+     - Fixed by C8.
+     - ``reset_core`` (the packet checker holds every Frame End to its Frame Start's number), reading
+   * - 2
+     - Finding 2 of the first reading: the state, the cut count, ``hold``, the merge's clear and
+       ``number_clear`` take one synchronizer output, so none can split from another.
+     - none
+     - Fixed by C7.
+     - reading only
+   * - 3
+     - A core reset shorter than a ``clk_core`` cycle let the slices out of reset for one edge.
+     - low
+     - Fixed, C9.
+     - reading, ``reset_core``
+   * - 4
+     - A runt reset inside the window of E1 could raise ``link_run`` for one cycle.
+     - low
+     - Fixed, C9.
+     - reading only
+   * - 5
+     - The merge runs two cycles while the slices are in reset, and its last word reaches the packet FIFO up
+       to four ``clk_core`` cycles after the pin falls.
+     - low
+     - Stands. The slices show no report and no segment data in reset, and the interface specification states
+       when the merge's last word is written.
+     - ``reset_core``, reading
+   * - 6
+     - Two synchronizers of ``core_rst_n`` (the restart's and the configuration crossing's) can differ by one
+       edge on assertion.
+     - none
+     - Stands. They meet only through ``pix_ready``, which the restart keeps low for longer than the lag.
+     - reading only
+   * - 7
+     - The windows between a PPI reset and a core reset's count moved with the synchronizer.
+     - low
+     - Derived again in the interface specification (4.668 ns with the bench's clocks).
+     - ``reset_core`` phase steps
+   * - 8
+     - The comment on ``u_restart.u_core_reset_sync`` said that the state, the frame number and the count act at
+       one edge.
+     - low
+     - Corrected in the RTL.
+     - reading only
+   * - 9
+     - If the pixel input sees an assertion at E2 and the synchronizer at E1, a frame accepted between them is
+       not counted by a core reset during a restart that a PPI reset started.
+     - low
+     - Stands. The outcome is that of a reset one edge later, which the interface specification allows for an
+       assertion close to an edge.
+     - reading only
+   * - 10
+     - The count cannot be taken twice, it is read before any PPI-side reaction reaches the core, no flop outside
+       a reset takes that reset in its data, and power-up unknowns clear by the fourth edge.
+     - none
+     - Checked.
+     - reading, ``make reset-crossings``

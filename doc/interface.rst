@@ -209,8 +209,8 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses 
    * - 0x00
      - ID
      - read
-     - 0x43535802
-     - block identifier and revision (revision 2 from release 1.1, 1 in release 1.0)
+     - 0x43535803
+     - block identifier and revision (revision 3 from release 1.2, 2 in release 1.1, 1 in release 1.0)
    * - 0x01
      - CONTROL
      - read, write
@@ -284,23 +284,27 @@ Where requests meet
    * - ``rst_reg_n`` during a transfer
      - the transfer is not acknowledged; the registers return to their defaults, the defaults are committed and taken at the next accepted frame start
    * - ``rst_core_n`` during a frame
-     - link restart: an open packet is completed with filler and a failing CRC, Frame End follows, and ``pix_ready`` rises once the restart is complete. That frame is counted in ``DROPPED``. A frame whose Frame Start the PHY has not taken is discarded without a count, because the reset erases the core's record of accepted frames
+     - link restart: an open packet is completed with filler and a failing CRC, Frame End follows, and ``pix_ready`` rises once the restart is complete. That frame is counted in ``DROPPED``. A frame whose Frame Start the PHY has not taken is discarded without a count, because the reset erases the core's record of accepted frames. The merge still writes the words that it decides up to the third ``clk_core`` edge after ``rst_core_n`` falls. The PPI side sends them if it reads them before it sees the restart, so a Frame Start among them opens a frame that the restart then closes and counts
    * - ``rst_core_n`` while a set is committed or a commit is pending
-     - the core keeps its committed set through the reset, and a pending commit is taken at the first accepted frame start after it. Shadow writes during the reset do not reach the pending set
+     - the core keeps its committed set through the reset, and a pending commit is taken at the first accepted frame start after it. Shadow writes during the reset do not reach the pending set.
+
+       If the core took a set within about 45 ns before the reset (four ``clk_reg`` and four ``clk_core`` cycles), the handshake of that set ends only after the reset. ``COMMIT`` reads 0 once the set is taken, but a ``COMMIT`` written during the reset copies the shadow registers only when that handshake ends, so shadow writes made after it reach the set, which is taken at the first or second accepted frame start after the reset. To avoid this, write no shadow register while ``COMMIT`` reads 1
    * - ``rst_ppi_n`` during a burst, or while a finished frame waits for the PHY
      - the burst ends at once. Every accepted frame whose Frame End the PHY has not taken is dropped and counted in ``DROPPED``, and ``STATUS`` bit 5 is set. The next accepted frame starts clean
    * - ``rst_core_n`` during the restart that a ``rst_ppi_n`` started
-     - the cut is counted in ``DROPPED`` once, whether the core reset comes before or after the core has counted it. The core learns of the PPI reset one ``clk_ppi`` cycle and three ``clk_core`` cycles after ``rst_ppi_n`` at most (under 7 ns at the nominal clocks). A core reset before then can leave the frame uncounted, and one within three more ``clk_core`` cycles can count a frame whose Frame End the PHY took just before ``rst_ppi_n``
+     - the cut is counted in ``DROPPED`` once, whether the core reset comes before or after the core has counted it. The count is that of the PPI reset alone: every frame that started at least one ``clk_core`` cycle before ``rst_core_n`` falls and whose Frame End the PHY has not taken, a frame whose Frame Start never reached the PHY included. The core learns of the PPI reset at most one ``clk_ppi`` and three ``clk_core`` cycles after ``rst_ppi_n`` (under 6.9 ns at the nominal clocks). A core reset counts the cut from two ``clk_core`` cycles before then, that is from one ``clk_ppi`` and one ``clk_core`` cycle after ``rst_ppi_n`` (under 4.7 ns). A core reset before then can leave the frame uncounted, and one before the core learns of the PPI reset can also count a frame whose Frame End the PHY took just before ``rst_ppi_n``. In release 1.1 the cut was counted from one ``clk_ppi`` and three ``clk_core`` cycles (under 6.9 ns)
    * - ``rst_ppi_n`` after ``rst_core_n``, before the PHY takes the restart's Frame End
-     - the frame that the PHY had open is counted in ``DROPPED`` once the PPI side has seen the core's request, at most one ``clk_core`` and three ``clk_ppi`` cycles after ``rst_core_n`` (under 12 ns at the nominal clocks), and the filler and the restart's Frame End stop with the PPI reset. A PPI reset before then can leave the frame uncounted. If the frame's own Frame End was already waiting at the PHY when the core reset came, the PPI side takes the frame as closed, and a PPI reset before the PHY takes that Frame End drops the frame without a count
+     - the frame that the PHY had open is counted in ``DROPPED`` once the PPI side has started its flush, one ``clk_ppi`` edge after it sees the core's request. That is at most one ``clk_core`` and four ``clk_ppi`` cycles after ``rst_core_n`` (under 15.4 ns at the nominal clocks), or three ``clk_ppi`` cycles (under 11.8 ns) when the request's synchronizer settles in its first cycle, as it always does in a zero-delay simulation. The filler and the restart's Frame End stop with the PPI reset. A PPI reset before then can leave the frame uncounted. If the frame's own Frame End was already waiting at the PHY when the core reset came, the PPI side takes the frame as closed, and a PPI reset before the PHY takes that Frame End drops the frame without a count
    * - ``rst_core_n`` together with ``rst_reg_n``
-     - the core drops its set. The register block commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The two count as together when ``rst_core_n`` is still low three ``clk_core`` cycles after ``rst_reg_n`` is asserted; a shorter overlap acts as ``rst_reg_n`` alone
+     - the core drops its set. The register block commits its defaults, and the core takes them at once, before ``pix_ready`` rises. With ``rst_core_n`` asserted first, the two count as together when it is still low at the last ``clk_core`` edge before ``rst_reg_n`` falls, and either outcome can occur when it rose up to one ``clk_core`` cycle before that edge. With ``rst_reg_n`` asserted first, they count as together when the register domain is still in reset at the second ``clk_core`` edge after ``rst_core_n`` falls, and either outcome can occur when it is released between the last ``clk_core`` edge before ``rst_core_n`` falls and that second edge. The register domain is released at the second ``clk_reg`` edge after ``rst_reg_n`` rises. Otherwise each acts as a reset alone. The outcomes differ only in ``COMMIT``, which is accepted after the two together and ignored after ``rst_reg_n`` alone until the defaults are taken at the next accepted frame start. In release 1.1 ``rst_core_n`` had to stay low two ``clk_core`` cycles longer in the first order, and the register domain could be released three cycles earlier in the second
    * - ``rst_reg_n`` released while ``rst_core_n`` is still low
      - the defaults that the register block commits stay pending until ``rst_core_n`` is released, and a ``COMMIT`` written meanwhile is ignored. Write the set and ``COMMIT`` after ``pix_ready`` has risen, or after the first frame start
    * - ``rst_reg_n`` alone, then ``COMMIT`` before the next accepted frame start
      - the defaults are still pending, so the ``COMMIT`` is ignored and ``COMMIT`` reads 1 until that frame start. Because ``CONTROL.enable`` is 0 after the reset, write ``COMMIT`` again after the first frame has started with the defaults
    * - ``rst_core_n`` or ``rst_ppi_n`` just after an event
      - the event still reaches ``STATUS``, ``FRAMES`` and ``DROPPED``. A Frame End taken by the PHY is counted in ``FRAMES`` even if ``rst_ppi_n`` follows within a cycle. The Frame End that closes a cut frame counts in ``FRAMES`` as well as in ``DROPPED``
+   * - ``rst_core_n``, ``rst_ppi_n`` or ``rst_reg_n`` asserted close to a clock edge of its domain
+     - every count and flag changes as for a reset one edge earlier or later, never by part of a count, provided that each flop that samples the assertion settles within its cycle, as for any synchronizer. One case differs. A ``rst_ppi_n`` during a burst can clear ``ppi_upper_valid`` one edge before ``ppi_request_hs``, so that the PHY takes one more word of the cut packet with ``ppi_upper_valid`` at 0000. In release 1.1 such a ``rst_core_n`` could add any count from none to more than the frames cut to ``DROPPED``, and leave ``STATUS`` bit 5 apart from it
    * - frame start in the first cycle that ``pix_ready`` is high after a reset
      - accepted, and coded from its first pixel
    * - register access in the first cycle after ``rst_reg_n`` is released

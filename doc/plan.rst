@@ -391,9 +391,128 @@ Clocks, modes and resets
      - north
      - 300 ps / 10 ps
 
-The three clocks are mutually asynchronous. Each domain has an active-low reset pin (``rst_core_n``, ``rst_ppi_n``, ``rst_reg_n``), asserted asynchronously and released through ``reset_sync``. Every other flop resets synchronously from its domain's synchronized reset, because the kit's scan flops have no asynchronous reset. Clocks run during reset. Flops that only carry data have no reset.
+The three clocks are mutually asynchronous. Each domain has an active-low reset pin (``rst_core_n``, ``rst_ppi_n``, ``rst_reg_n``), asserted asynchronously and released through ``reset_sync``. Every other flop resets synchronously, because the kit's scan flops have no asynchronous reset. Clocks run during reset. Flops that only carry data have no reset.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and every clock runs at 10 ns. ``scan_mode`` bypasses the reset synchronizers and opens the clock gates. Chains never mix clock domains, so no lockup latch is needed. A slice has two chains. The top adds one chain each for the spine's core, PPI and register domains, eleven in all on ``scan_in[10:0]`` and ``scan_out[10:0]``: chains 2k and 2k+1 belong to slice k, chain 8 to the spine's core domain, 9 to the PPI domain and 10 to the register domain.
+
+A reset synchronizer's output (``core_rst_n``, ``ppi_rst_n``, ``reg_rst_n``) falls as soon as its pin falls, without a clock, and rises at the second edge of its own clock after the pin rises. A flop that the reset clears takes it as a synchronous clear, so it is cleared from the first edge after the pin falls. A flop that outlives a reset but must still react to it never has the reset net in its data or clock-gate enable, because an assertion within the setup or hold window of a clock edge would reach each bit of such a flop at its own time. It sees the reset through a synchronizer (``sync_bit``) instead.
+
+In this section E0 is the last ``clk_core`` edge before ``rst_core_n`` falls, and E1, E2 and so on follow it. P1 is the first ``clk_ppi`` edge after ``rst_ppi_n`` falls. The edges assume an assertion clear of the setup and hold window of E1 or P1, and synchronizers that settle within their first cycle. A synchronizer whose first stage settles late shows its input one edge later, and so does everything that follows it.
+
+.. list-table:: Core reset (``rst_core_n``, clock ``clk_core``)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Behaviour
+   * - assertion
+     - ``core_rst_n`` falls with the pin. The next table gives the edges.
+   * - release
+     - ``core_rst_n`` rises at the second ``clk_core`` edge after the pin rises. Its two synchronizers, ``u_restart.u_core_reset_sync`` and ``u_config_cdc.u_core_reset_sync``, follow exactly two edges later, because their input is then synchronous to their clock. The link restart keeps ``pix_ready`` low until its handshake ends.
+   * - clears
+     - pixel input and frame acceptance, rate controllers and the restart's core side, which enters ``CORE_REQUEST``. The slices are cleared through their reset registers, which ``hold`` then keeps low, and the merge and its fetch units through the merge's registered clear. The frame number restarts at 1.
+   * - survives
+     - The active set, its valid flag and the acknowledge of the commit handshake, so that a set is kept and a commit is neither lost nor taken twice. Only a core reset that meets a register reset clears them. An acknowledge that is high when the reset comes stays high until the reset ends, so the register side copies no new set before then.
+
+       The packet FIFO's write pointer and entries, which only the restart clears, so that the PPI side never sees the pointer jump.
+
+       The count of Frame Ends that the PHY took, and the source side of the core status crossing, which only the register reset clears, so that an event just before the reset still arrives.
+
+.. list-table:: Core reset by edge
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - E1
+     - ``pix_ready``, the pixel input and the rate controllers are cleared, and a frame start that would be accepted at this edge is discarded. The restart raises its request to the PPI side and clears ``link_run``, and the slice reset registers fall. The first stages of both synchronizers take the reset.
+   * - E2
+     - Both synchronizers show the reset, the restart's as ``u_restart.core_reset_seen``. Each slice clears its input flags, and its own reset register falls.
+   * - E3
+     - The restart's core state enters ``CORE_REQUEST`` and ``hold`` is set. The cut count of a restart that the PPI side started is taken from the merge's count of frames in flight, which is still intact. The merge's registered clear falls, and ``u_merge.number_clear``, which clears the frame number, rises. The slices are cleared. The merge registers the last word that it decided, in the cycle from E2 to E3, for the packet FIFO. The configuration crossing takes no set from this edge on.
+   * - E4
+     - The merge, its fetch units and the frame number are cleared, and the merge's last word is written into the packet FIFO.
+
+When the first stage of ``u_restart.u_core_reset_sync`` settles late, everything that follows its output (the state, ``hold``, the cut count, the merge and the frame number) moves one edge later together, so the count still reads the merge before it is cleared. The slices still clear from the pin's own edges.
+
+The slice reset registers, the restart's request and ``link_run`` also take ``u_restart.core_reset_registered``, a register of the reset's own edge. A core reset that spans no ``clk_core`` edge is released at E2, one edge before ``hold`` is set, and that register keeps the slices and the request in reset over the edge in between, also when the synchronizer settles late.
+
+.. list-table:: PPI reset (``rst_ppi_n``, clock ``clk_ppi``)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Behaviour
+   * - assertion
+     - ``ppi_rst_n`` falls with the pin. ``ppi_request_hs``, ``ppi_upper_valid``, the packetizer, the FIFO's head register and the restart's PPI side are cleared at P1, and the PPI side raises its restart request at P1.
+   * - release
+     - at the second ``clk_ppi`` edge after the pin rises. The PPI side reads the FIFO again once the restart's handshake ends.
+   * - clears
+     - packetizer state, open frame, frame settings and word queue, ``ppi_request_hs`` and ``ppi_upper_valid``, the FIFO's head register and the restart's PPI side
+   * - survives
+     - The FIFO's read pointer and the Gray count of Frame Ends that the PHY took, which only the restart clears, so that a reset never takes back a word or a Frame End that was sent.
+
+       The source side of the PPI status crossing, which only the register reset clears.
+
+       The packetizer's copy of the previous cycle's flush (``flush_seen``) and the Frame End mark of the word on the PPI (``output_frame_end``). They have no reset, so that an edge close to the assertion cannot clear them apart from the state and ``ppi_request_hs`` that they are used with.
+
+``ppi_upper_valid`` keeps its reset, so that it is known after a reset, as the four-state run requires. An assertion close to P1 can therefore clear it one edge before ``ppi_request_hs``, and the PHY then takes one more word of the cut packet with ``ppi_upper_valid`` at 0000. The packet is cut in every case and the lanes stay in step, so this stands.
+
+.. list-table:: Register reset (``rst_reg_n``, clock ``clk_reg``)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Behaviour
+   * - assertion
+     - ``reg_rst_n`` falls with the pin, and ``reg_ack`` and the registers are cleared from the next edge. The core and PPI domains see the reset two or three of their own edges later, through ``u_reg_reset_core`` and ``u_reg_reset_ppi``.
+   * - release
+     - at the second ``clk_reg`` edge after the pin rises, and two or three edges later in the other domains
+   * - clears
+     - every register to its default, ``STATUS``, ``FRAMES`` and ``DROPPED``, the register side of the commit handshake, which then commits the defaults, and the target sides of both status crossings. Through its synchronizers it clears the source sides of the status crossings and, together with a core reset, the core's active set.
+   * - survives
+     - The holding register of the commit, which loads only while the handshake is idle and so takes the defaults before the register side requests again.
+
+       The acknowledge of each status crossing, which follows the request even in reset, so that no transfer is taken twice.
+
+The core's set is cleared at a ``clk_core`` edge at which both ``u_config_cdc.u_core_reset_sync`` and ``u_reg_reset_core`` show their resets. With the core reset first, that needs ``u_reg_reset_core`` to show the register reset, at the second or third edge after ``rst_reg_n`` falls, before the core synchronizer releases, two edges after ``core_rst_n`` rises. With the register reset first, it needs the core synchronizer to show the core reset, at E2 or E3, before ``u_reg_reset_core`` releases, two or three edges after the register domain's release. The interface specification gives the resulting windows for both orders.
+
+When a PPI reset starts a restart, the core learns of it at the edge at which ``u_restart.u_ppi_request_sync`` shows the PPI side's request, the second or third ``clk_core`` edge after P1. Call that edge L. The state enters ``CORE_ENTER`` at L+1 and counts the cut from ``CORE_CUT`` eight edges later. A core reset during that restart counts the cut at the edge after ``core_reset_seen`` rises, provided it rises at L or later, that is when ``rst_core_n`` falls after edge L-2. An earlier core reset sends the state to ``CORE_REQUEST`` before the core has seen the request, and the cut is not counted. The count of Frame Ends taken by the PHY reaches the merge's count of frames in flight two edges after its own synchronizer shows it, so a count taken up to three edges after L can still hold a frame whose Frame End the PHY took at P1. The PPI side sees a core reset at the second or third ``clk_ppi`` edge after E1 and counts its open frame in the first cycle of its flush, which starts one edge later.
+
+In release 1.1 five flops that outlive a core reset had ``core_rst_n`` in their data: the core's set-valid flag, and the pending count and frame-cut flag of the core status crossing, which take the frames that a core reset cuts during a restart that the PPI side started. If ``rst_core_n`` fell within the setup or hold window of a ``clk_core`` edge during such a restart, each bit of the saturating count could settle on its own. ``DROPPED`` could then gain any count from none to more than the frames cut, and ``STATUS`` bit 5 could disagree with it. Release 1.2 takes that count from ``u_restart.core_reset_seen``, a synchronizer's output, at E3. The restart's core state and ``hold`` take the reset from the same output at the same edge, and the merge and its frame number are cleared one edge later from registers of it, so the count reads the merge's count before the clear however the assertion falls. The set-valid flag and the acknowledge take the reset from a synchronizer of their own, and the core takes no set while it shows the reset.
+
+At the ports, release 1.2 differs from release 1.1 as follows. The interface specification gives the windows.
+
+* The merge is cleared two ``clk_core`` cycles later, so it can push up to two more words into the packet FIFO, which the PPI side sends or completes like any other before it sees the restart.
+* A core reset during a restart that a PPI reset started counts the cut from two ``clk_core`` cycles before the core learns of the PPI reset, where release 1.1 counted it only from that time. The count now holds every frame accepted before the reset, where release 1.1 missed a frame accepted in the last two cycles.
+* A core reset and a register reset count as together in windows that have moved by two ``clk_core`` cycles with the core reset first and by three with the register reset first.
+* An acknowledge of the commit handshake that is high when a core reset comes stays high through the reset. ``COMMIT`` then reads 0 during the reset, and a ``COMMIT`` written then copies the shadow registers only after the reset. In release 1.1 the acknowledge was cleared at once, so the register side usually missed it, ``COMMIT`` read 1 and the same set was taken again after the reset.
+* ``ID`` reads 0x43535803.
+
+The reset-crossing check (``scripts/reset_crossings.py``) reads the synthesized netlist. It follows each reset synchronizer's output forward through logic alone and lists every flop whose data or clock-gate enable the reset reaches, unless the flop is on the reset's clock and its next state is constant while the reset is asserted. That exception covers the two synchronizers of ``core_rst_n`` in the core domain. On release 1.1's netlist the check lists the five flops named above. On release 1.2's synthesized and routed netlists it lists only the first stages of ``u_reg_reset_core`` and ``u_reg_reset_ppi``, which are synchronizers. It does not cover:
+
+* a path through a flop that the reset clears, the second-order case below,
+* the inside of the slices, which the top reads as black boxes. Every slice input comes from a flop of the spine, and a slice sees only its registered reset ``slice_rst_n``.
+* metastability, glitches and the timing of the asynchronous assertion. Recovery and removal at the reset synchronizers are timed in sign-off, and the sign-off crossings check covers the crossings between clocks.
+
+In the second-order case a flop that the reset clears samples the assertion at the first edge, and a flop outside the reset takes its output one edge later. Where several such paths meet in one flop, an assertion close to the edge can reach some of them at E1 and the others at E2, which gives a state that no reset time gives. Release 1.2 removes these meetings:
+
+* The restart's core state has three bits, and in release 1.1 a mix of its next and reset codes could read as ``CORE_CUT`` and count the frames of a plain core reset. The state, ``hold``, the cut count and the frame number now take the reset from ``u_restart.core_reset_seen``, the output of a two-flop synchronizer, so no single flop that samples the assertion fans out to them.
+* ``hold`` takes a core reset from ``u_restart.core_reset_seen`` alone, like the cut count. If it took the assertion directly, an assertion close to E1 could set it at E1 while the synchronizer showed the reset an edge late, and the merge would be cleared before the count read it.
+* The frame number is cleared at E4 by ``u_merge.number_clear``, and the merge's pushes stop at the same edge by its registered clear. Both are registers of ``core_reset_seen``, so they never take it at different edges, and a Frame Start or Frame End is never pushed with a frame number that is partly or wholly cleared.
+* ``flush_seen`` has no reset, so a PPI reset during a flush cannot clear it apart from the state and count the cut frame twice.
+* ``output_frame_end`` has no reset, so ``FRAMES`` and the Gray count of Frame Ends agree with ``ppi_request_hs``, which the PHY sees.
+
+The paths that remain start at a single flop that the reset clears, whose either value gives a state that a reset one edge earlier or later also gives:
+
+* the pixel input's frame-start flops into the configuration crossing's take, where either outcome loads the pending set, which the next accepted frame takes anyway,
+* ``ppi_request_hs`` into the Gray count of Frame Ends, the same flop that drives the PHY,
+* the slice reset registers, which can put two slices into reset one edge apart, while the restart holds every slice in reset and releases all four at one edge,
+* the shadow registers into the holding register of the commit, which loads again from the defaults before the register side requests.
+
+Such a flop has a cycle of its clock, less the logic behind it, to settle when it samples the assertion inside its window. That is less than a synchronizer's first stage has. It is the same exposure as every flop that a reset clears, because the kit's scan flops have no asynchronous clear, so these paths stand. No MTBF figure is given for them.
+
+The restart's PPI state has three bits as well, in the binary code that synthesis keeps, and its reset code is that of ``PPI_PENDING`` (001). An assertion close to an edge gives each bit its next or its reset value. A third state arises only where the next state is ``PPI_FLUSH`` (010) or ``PPI_DONE`` (100), and it is ``PPI_RUN``, ``PPI_CLEAR`` or ``PPI_SETTLE`` for one cycle. From ``PPI_RUN``, the usual state at a PPI reset, the next state is ``PPI_FLUSH`` only once the core's request has arrived. Both ``PPI_FLUSH`` and ``PPI_DONE`` therefore lie inside a restart, while the core holds the merge in reset, so a read of the FIFO or a clear of the Gray count in that cycle is undone when the restart clears both before the PPI side reads again.
 
 Link restart
 ------------
@@ -405,7 +524,7 @@ The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports res
 #. When the PPI side sees the core's request, it stops reading the FIFO. If a frame is open, it counts the frame as cut at once. If a packet is open, it completes it at the length its header promised, with payload bytes of 0x00 and the inverted CRC, so that the CRC cannot match, and sets ``STATUS.packet_cut``. If a frame is open, it sends Frame End. It then clears its read pointer and answers with done.
 #. The core side drops its request when it sees done, and the PPI side drops done when it sees the request fall. The core side leaves restart when it sees done fall. Both pointers are then zero.
 
-The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every accepted frame whose Frame End the PHY has not taken, and sets ``STATUS.frame_cut``. The merge keeps that count: the frames not yet retired, an open frame that is retired but whose Frame End is still to be pushed, and the Frame Ends pushed into the packet FIFO that the PHY has not yet taken. The PPI side counts the Frame Ends that the PHY takes in a two-bit Gray count, which the core synchronizes. Like the FIFO pointers, that count is cleared only in the restart, so a PPI reset never takes back a Frame End that was sent. A frame whose lines were all dropped sends nothing and leaves the count when the merge retires it. Frames of a line or two whose lines are cut short can leave several Frame Ends in the packet FIFO. A frame that sends a Frame End takes at least five of the FIFO's 16 entries (its Frame Start, the three descriptor words of a line packet cut at x = 0, and its Frame End), so at most three wait there and one more in the packetizer. With the two frames that the merge may hold and an open frame retired but not yet closed, the count stays at seven or below, and assertions in the merge check it. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted. A frame whose Frame Start had not reached the PHY is then discarded without a count. A core reset that meets a restart the PPI side asked for, before the core has counted the cut, counts it in the reset's first cycle, while the merge still holds its count.
+The core side discards pixels until the next accepted ``pix_frame_start``. A restart that the PPI side asked for counts in ``DROPPED`` every accepted frame whose Frame End the PHY has not taken, and sets ``STATUS.frame_cut``. The merge keeps that count: the frames not yet retired, an open frame that is retired but whose Frame End is still to be pushed, and the Frame Ends pushed into the packet FIFO that the PHY has not yet taken. The PPI side counts the Frame Ends that the PHY takes in a two-bit Gray count, which the core synchronizes. Like the FIFO pointers, that count is cleared only in the restart, so a PPI reset never takes back a Frame End that was sent. A frame whose lines were all dropped sends nothing and leaves the count when the merge retires it. Frames of a line or two whose lines are cut short can leave several Frame Ends in the packet FIFO. A frame that sends a Frame End takes at least five of the FIFO's 16 entries (its Frame Start, the three descriptor words of a line packet cut at x = 0, and its Frame End), so at most three wait there and one more in the packetizer. With the two frames that the merge may hold and an open frame retired but not yet closed, the count stays at seven or below, and assertions in the merge check it. A core reset erases the core's record, so then only the frame that the PPI side had open, and closes with its restart Frame End, is counted. A frame whose Frame Start had not reached the PHY is then discarded without a count. A core reset that meets a restart the PPI side asked for, before the core has counted the cut, counts it at E3 from ``u_restart.core_reset_seen``, one edge before the merge is cleared, so it reads the merge's count as it stood. The count is then the one the restart alone would take: every frame accepted before the reset whose Frame End the PHY has not taken, a frame whose Frame Start never reached the PHY included.
 
 Status events cross to the register domain by a toggle handshake in ``spine_event_cdc``. Its source side is cleared by the register domain's reset, synchronized into the source domain, and not by the source domain's own reset, so an event launched or gathered just before a core or PPI reset still arrives. A register reset clears the counters anyway. For the same reason the three resets are asserted together at power-up.
 
@@ -416,7 +535,7 @@ Configuration
 
 Software writes the shadow registers (``CONTROL`` bits other than ``enable``, ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER``) and then writes ``COMMIT``. The register block copies the shadow set into a holding register and requests the core to take it. The core takes the whole set at the next accepted frame start, and the settings that the PPI side needs (virtual channel, burst mode and delimiter) travel with that frame's Frame Start through the packet FIFO. Every frame therefore uses one consistent set. ``COMMIT`` reads 1 until the core has taken the set, and a commit written while one is pending is ignored.
 
-The core keeps its set through a core reset, since the set's flops have no reset, and a commit pending at the reset is taken at the first accepted frame start after it. Only a core reset that meets a register reset, seen in the core domain through a synchronizer, clears the set. The register block then commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The register block also resends its set whenever the core shows none. ``enable`` takes effect through a synchronizer without a commit.
+The core keeps its set through a core reset, since the set's flops have no reset, and a commit pending at the reset is taken at the first accepted frame start after it. The core side of the handshake sees the core reset through a synchronizer and takes no set while it shows the reset. An acknowledge that is high when the reset comes stays high until the reset ends, so a ``COMMIT`` written during the reset copies the shadow registers only after it. No frame uses a set that was not committed whole, so the handshake is left as it is, and the interface specification tells software how to avoid the effect. Only a core reset that meets a register reset, seen in the core domain through a synchronizer, clears the set. The register block then commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The register block also resends its set whenever the core shows none. ``enable`` takes effect through a synchronizer without a commit.
 
 Floorplan
 ---------

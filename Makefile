@@ -584,7 +584,8 @@ release-check-targets: release-eco
 # Release 1.2's bench on the RTL of earlier releases
 # A copy of the project holds an earlier release's RTL and release 1.2's bench. The runs named as failing must fail
 # there, with the bench's error lines kept for the run record, and every other run must pass.
-# Arguments: name, folder of the RTL, runs that must fail, what the failures show
+# Arguments: name, folder of the RTL, runs that must fail, what the failures show, and a pattern that every error
+# line must match, where the failures may show one thing alone
 define release_cases
 .PHONY: release-cases-$(1)
 release-cases-$(1): $(RELEASE_SRC)/applied $(RELEASE11_SRC)/applied
@@ -603,11 +604,12 @@ release-cases-$(1): $(RELEASE_SRC)/applied $(RELEASE11_SRC)/applied
 	@for run in $(filter-out $(3),$(BENCH_RUNS)); do \
 	  ! grep -q "^ERROR" $(RELEASE_DIR)/cases_$(1)/out/bench/run.test=$$$$run.log || { echo "release cases: FAIL, $$$$run fails on $(1)"; exit 1; }; \
 	done
+	@$(if $(5),! grep -v "$(5)" $(RELEASE_DIR)/cases_$(1)/errors.txt || { echo "release cases: FAIL: errors on $(1) other than $(5)"; exit 1; },true)
 	@echo "release cases: the bench of release 1.2 fails on the RTL of $(1) in $(3) alone, $(4)"
 endef
 BENCH_RUNS = workload lossless lossy rate edges frames burst stall reset_core reset_ppi reset_reg regs
 $(eval $(call release_cases,1-0,$(PROJECT_DIR)/rtl,regs reset_core reset_ppi reset_reg,release 1.1's errata and the ID))
-$(eval $(call release_cases,1-1,$(RELEASE11_SRC)/rtl,regs,the ID alone: the reset-phase cases pass there in zero-delay simulation))
+$(eval $(call release_cases,1-1,$(RELEASE11_SRC)/rtl,regs reset_reg,the ID reads alone: the reset-phase cases pass there in zero-delay simulation,ID))
 
 # Metal-only change on the spare cells, a trial
 # A small test change reconnects spare cells on release 1.2's routed top with every cell held in place. The

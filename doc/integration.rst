@@ -3,6 +3,11 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top alone, by a functional ECO on the routed top of release 1.1. It removes reset-domain crossings in the spine's reset and status handling (the README's errata of release 1.1) and leaves spare cells in the top for later metal-only changes. Take again the top's netlist, GDS, Liberty views, SPEF and SDCs from ``build/release_1_2/handoff/csitx`` (``make release-handoff``). The top's LEF is unchanged: its size, pins and obstructions equal release 1.1's, and ``make release-report`` fails if they do not. The slice and all of its views are release 1.0's. ``ID`` reads 0x43535803. The power-up rule for the resets is that of release 1.1 (see Resets), and the spine's core-domain scan chain is six flops longer (see Test).
+
 Release 1.1
 -----------
 
@@ -40,21 +45,21 @@ The three clocks are asynchronous to each other. Each enters at its edge through
      - Fast corner
      - Run
    * - ``clk_core``, to every flop and SRAM of both levels
-     - 348.5 ps
-     - 218.5 ps
+     - 348.6 ps
+     - 218.6 ps
      - ``make release-flat-timing``
    * - ``clk_core``, to each slice's clock pin
-     - 112.6 to 112.9 ps
-     - 74.4 to 74.7 ps
+     - 112.7 to 112.9 ps
+     - 74.5 to 74.7 ps
      - ``make release-flat-timing``
    * - ``clk_ppi``, mean arrival at its registers
      - 79 ps
      - 48 ps
-     - ``runs/release_1_1.rst``
+     - ``runs/release_1_1.rst`` (release 1.2 adds no register on this clock, and the frozen check holds its tree)
    * - ``clk_reg``, mean arrival at its registers
      - 90 ps
      - 52 ps
-     - ``runs/release_1_1.rst``
+     - ``runs/release_1_1.rst`` (as for ``clk_ppi``)
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +103,17 @@ The block draws VDD and VSS from a bump array on M9. The bump positions are list
      - 1.0%
      - ``runs/signoff_slice_3.rst``
    * - top, with its four slices
-     - 89.59 mW
+     - 89.65 mW
      - 0.88%
      - 2.0%
-     - ``runs/release_1_1.rst``
+     - ``runs/release_1_2.rst``
+
+Spare cells
+-----------
+
+From release 1.2 the top holds spare cells for metal-only changes: 33 clusters of three inverters, two buffers, two NAND2, two NOR2, an AOI21, an OAI21, an AO22 (the kit has no multiplexer, so an AO22 with a spare inverter on its select stands in for one) and a flop, each cluster with its own tie cells. Their inputs are tied, their outputs drive nothing and every spare is marked dont_touch. The spare flops are plain flops without scan, clocked from ungated leaves of the ``clk_core`` tree within about 5 um of a flop of the same leaf, and lie on no scan chain. The equivalence checks compare outputs and registers of the RTL, so the spares, which reach neither, take no part in them. The sign-off command's structure check names none of them. The clusters follow the spine's logic over the north band, the channel between the rows and the central channel. Every name starts with ``spare_``, and ``build/release_1_2/eco/7_spares.csv`` lists each cell with its place and region. ``flow/scripts/eco_metal.tcl`` reconnects them from a change file with every cell and the fill held in place (``make spare-trial`` shows it on a test change).
+
+.. include:: spare_cells.rst
 
 Test
 ----
@@ -125,7 +137,7 @@ In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at
      - inverted
    * - 8 (spine, core domain)
      - ``clk_core``
-     - 3,640 (3,628 in release 1.0)
+     - 3,646 (3,640 in release 1.1, 3,628 in release 1.0)
      - not inverted
    * - 9 (PPI domain)
      - ``clk_ppi``
@@ -139,7 +151,7 @@ In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at
 Hand-off views
 --------------
 
-``make release-handoff`` gathers release 1.1's views into ``build/release_1_1/handoff/slice`` and ``build/release_1_1/handoff/csitx`` (``make handoff`` gathers the frozen design's into ``build/handoff``), each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make release-flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
+``make release-handoff`` gathers release 1.2's views into ``build/release_1_2/handoff/slice`` and ``build/release_1_2/handoff/csitx`` (``make handoff`` gathers the frozen design's into ``build/handoff``), each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make release-flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
 
 .. list-table::
    :header-rows: 1

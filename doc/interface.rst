@@ -289,7 +289,7 @@ Where requests meet
      - the core keeps its committed set through the reset, and a pending commit is taken at the first accepted frame start after it. Shadow writes during the reset do not reach the pending set.
 
        If the core took a set within about 45 ns before the reset (four ``clk_reg`` and four ``clk_core`` cycles), the handshake of that set ends only after the reset. ``COMMIT`` reads 0 once the set is taken, but a ``COMMIT`` written during the reset copies the shadow registers only when that handshake ends, so shadow writes made after it reach the set, which is taken at the first or second accepted frame start after the reset. To avoid this, write no shadow register while ``COMMIT`` reads 1
-   * - ``rst_ppi_n`` during a burst, or while a finished frame waits for the PHY
+   * - ``rst_ppi_n`` during a burst, between the bursts of an open frame, or while a finished frame waits for the PHY
      - the burst ends at once. Every accepted frame whose Frame End the PHY has not taken is dropped and counted in ``DROPPED``, and ``STATUS`` bit 5 is set. The next accepted frame starts clean
    * - ``rst_core_n`` during the restart that a ``rst_ppi_n`` started
      - the cut is counted in ``DROPPED`` once, whether the core reset comes before or after the core has counted it. The count is that of the PPI reset alone: every frame that started at least one ``clk_core`` cycle before ``rst_core_n`` falls and whose Frame End the PHY has not taken, a frame whose Frame Start never reached the PHY included. The core learns of the PPI reset at most one ``clk_ppi`` and three ``clk_core`` cycles after ``rst_ppi_n`` (under 6.9 ns at the nominal clocks). A core reset counts the cut from two ``clk_core`` cycles before then, that is from one ``clk_ppi`` and one ``clk_core`` cycle after ``rst_ppi_n`` (under 4.7 ns). A core reset before then can leave the frame uncounted, and one before the core learns of the PPI reset can also count a frame whose Frame End the PHY took just before ``rst_ppi_n``. In release 1.1 the cut was counted from one ``clk_ppi`` and three ``clk_core`` cycles (under 6.9 ns)

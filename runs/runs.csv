@@ -45,3 +45,7 @@ record_csitx_1_1,csitx,sign-off,0.1797,0.000,0.0038,0,0,2750,"--record on the so
 release_slice_1_1,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,"--release, release 1.0's slice from make base: SIGNOFF PASS with 29 checks, record 16 of 16"
 release_csitx_1_1,csitx,sign-off,0.1797,0.000,0.0038,0,0,2750,"--release at 0eb71e4: SIGNOFF PASS with 31 checks, record 18 of 18"
 make_signoff_3,both,sign-off,0.0293,0.000,0.0041,0,0,,"fresh clone of 0eb71e4 (release 1.1): 13 passed, 0 failed in 48.8 min; figures as the README"
+eco_1_2,csitx,ECO,0.1374,0.000,0.0048,0,0,,"release 1.2 on the routed top of 1.1: 6 registers and 268 cells added, 96 removed, 528 spare and tie cells, 38 repair cells; flow timing"
+record_csitx_1_2,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--record on release 1.2's sources: SIGNOFF PASS with 30 checks, 16 figures written"
+release_slice_1_2,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,"--release for release 1.2, release 1.0's slice from make base: SIGNOFF PASS with 29 checks"
+release_csitx_1_2,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--release for release 1.2: SIGNOFF PASS with 31 checks, record 18 of 18"

@@ -21,7 +21,7 @@ Levels and units
      - csitx
      - pixel input, rate controller, segment merge, packet FIFO, packetizer, register block, reset and configuration crossings
 
-The design's size is the measured one. With ``CONTEXTS`` at its largest allowed value of 128, a slice holds about 12,050 cells after synthesis and 13,595 placed, and the spine about 16,729 placed in release 1.1 (16,494 in release 1.0), so the assembled block holds about 71,109 placed cells with 16 SRAMs. The plan estimated about 22,000 cells a slice and 102,000 in all. The slice's logic is what the specification asks for, and nothing is added to reach the estimate (the trial synthesis record in ``runs/``).
+The design's size is the measured one. With ``CONTEXTS`` at its largest allowed value of 128, a slice holds about 12,050 cells after synthesis and 13,595 placed, and the spine about 17,473 placed in release 1.2, 528 spare and tie cells among them (16,729 in release 1.1 and 16,494 in release 1.0), so the assembled block holds about 71,853 placed cells with 16 SRAMs. The plan estimated about 22,000 cells a slice and 102,000 in all. The slice's logic is what the specification asks for, and nothing is added to reach the estimate (the trial synthesis record in ``runs/``).
 
 Each slice contains four ``fakeram_256x64`` macros (``u_linebuf0`` to ``u_linebuf2`` and ``u_fifo``), used through the ``sram_256x64`` wrapper. Clock gates, synchronizers and reset synchronizers are used only through ``clock_gate``, ``sync_bit`` and ``reset_sync``.
 

@@ -603,3 +603,5 @@ the direct samplers and the synchronizer, and for the shortest pulse.
      - none
      - Checked.
      - reading, ``make reset-crossings``
+
+The change of item C9, made for items 3 and 4 of this reading, was not read again by an independent reader. The bench, the reset-crossing check, the equivalence check and the sign-off command ran on it.

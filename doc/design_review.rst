@@ -604,4 +604,75 @@ the direct samplers and the synchronizer, and for the shortest pulse.
      - Checked.
      - reading, ``make reset-crossings``
 
-The change of item C9, made for items 3 and 4 of this reading, was not read again by an independent reader. The bench, the reset-crossing check, the equivalence check and the sign-off command ran on it.
+The change of item C9, made for items 3 and 4 of this reading, was first signed off without a further independent
+reading. For release 1.3 a third reviewer who had no part in the release read it, given only the interface
+specification, the specification and the change's RTL diff (``spine_restart.sv``). The reading walked every case of
+the seven flops that sample the assertion taking it at E1 or one edge late, for runt and longer pulses, in a small
+cycle model of the old and new clear logic (512 cases for each release edge): the old logic released the slices or
+dropped the request before ``hold`` in 192 of them, the new logic in none. Release 1.3 changes no function of the
+spine, so a fault found here would be listed in the README and left for a functional release. None was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - 1
+     - The change closes the gaps of a short reset. Before it, every reset that spans no ``clk_core`` edge
+       released the slices for one cycle at E3, and with a late synchronizer the request fell and ``link_run``
+       rose at E3.
+     - none
+     - Agreed. This is item C9.
+     - the reading's cycle model, the idle 0.4 ns core reset of ``reset_core``
+   * - 2
+     - The slice reset registers need both new terms. With a late synchronizer, ``core_reset_registered``
+       covers E3 and ``core_reset_seen`` covers E4, before ``hold``. Leaving out either releases the slices in 64
+       of 512 cases. The specification named only ``core_reset_registered``.
+     - documentation
+     - Corrected in the specification. The RTL comment is left as released, since release 1.3 does not touch
+       the spine's RTL.
+     - the reading's cycle model
+   * - 3
+     - "A register of the reset's own edge" describes a copy of the reset level one cycle late, not an edge.
+     - documentation
+     - Corrected in the specification. The RTL label stays as released (see item 2).
+     - reading only
+   * - 4
+     - The synchronizer's comment says that the merge is cleared "through hold", while the specification says
+       that its registered clear is a register of ``core_reset_seen``.
+     - documentation
+     - Both are partly right. The merge's registered clear (``u_merge.rst_n``) registers ``core_reset_seen``
+       and ``hold`` together, so it falls at E3, an edge after ``core_reset_seen`` rises, and stays low while
+       ``hold`` is set.
+       The specification now says so. The RTL comment stays as released.
+     - reading of ``spine_merge.sv``
+   * - 5
+     - ``core_reset_registered`` samples the asynchronous assertion, yet it is not in the specification's list of
+       single-flop paths. Each of its loads also takes ``core_rst_n`` directly, which still holds them at E2, so
+       a late value cannot reach any state.
+     - documentation
+     - Added to the list with that reason.
+     - reading, ``make reset-crossings`` (its next state is constant in reset, so the check excepts it)
+   * - 6
+     - ``core_reset_registered`` has the same clock and data as the first stage of ``u_core_reset_sync``, and a
+       synthesis that merged them would make the synchronizer stage drive logic.
+     - weakness
+     - Not seen. Synthesis keeps every register by name, and release 1.2's and 1.3's routed netlists hold
+       ``u_restart.core_reset_registered``, ``u_restart.u_core_reset_sync.meta`` and ``.q`` as three flops.
+     - a search of the routed netlists, the sign-off crossings check
+   * - 7
+     - The interface specification gives no minimum low time for the reset pins, while the specification says
+       that a reset works however short. A pulse below the reset synchronizer's minimum clear width can leave
+       its output metastable, so that some flops take the reset and the restart's state does not. The new
+       register then holds the false request for two cycles where one was held before.
+     - weakness
+     - Stands and is listed in the README's open items. A minimum low time for ``rst_core_n``, ``rst_ppi_n``
+       and ``rst_reg_n`` is a change of the interface, left for a functional release.
+     - reading only
+
+The reading did not cover the RTL of the synchronizers, the state machine or the merge beyond the points above, nor
+a core reset that arrives as a restart that the PPI side started is ending.

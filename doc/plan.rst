@@ -429,13 +429,13 @@ In this section E0 is the last ``clk_core`` edge before ``rst_core_n`` falls, an
    * - E2
      - Both synchronizers show the reset, the restart's as ``u_restart.core_reset_seen``. Each slice clears its input flags, and its own reset register falls.
    * - E3
-     - The restart's core state enters ``CORE_REQUEST`` and ``hold`` is set. The cut count of a restart that the PPI side started is taken from the merge's count of frames in flight, which is still intact. The merge's registered clear falls, and ``u_merge.number_clear``, which clears the frame number, rises. The slices are cleared. The merge registers the last word that it decided, in the cycle from E2 to E3, for the packet FIFO. The configuration crossing takes no set from this edge on.
+     - The restart's core state enters ``CORE_REQUEST`` and ``hold`` is set. The cut count of a restart that the PPI side started is taken from the merge's count of frames in flight, which is still intact. The merge's registered clear (``u_merge.rst_n``, a register of ``core_reset_seen`` and ``hold``) falls, and ``u_merge.number_clear``, which clears the frame number, rises. The slices are cleared. The merge registers the last word that it decided, in the cycle from E2 to E3, for the packet FIFO. The configuration crossing takes no set from this edge on.
    * - E4
      - The merge, its fetch units and the frame number are cleared, and the merge's last word is written into the packet FIFO.
 
 When the first stage of ``u_restart.u_core_reset_sync`` settles late, everything that follows its output (the state, ``hold``, the cut count, the merge and the frame number) moves one edge later together, so the count still reads the merge before it is cleared. The slices still clear from the pin's own edges.
 
-The slice reset registers, the restart's request and ``link_run`` also take ``u_restart.core_reset_registered``, a register of the reset's own edge. A core reset that spans no ``clk_core`` edge is released at E2, one edge before ``hold`` is set, and that register keeps the slices and the request in reset over the edge in between, also when the synchronizer settles late.
+The slice reset registers, the restart's request and ``link_run`` also take ``u_restart.core_reset_registered``, a copy of ``core_rst_n`` one ``clk_core`` cycle late. A core reset that spans no ``clk_core`` edge is released at E2, one edge before ``hold`` is set, and that copy keeps the slices and the request in reset at E3. The slice reset registers take ``core_reset_seen`` as well, which covers E4 when the synchronizer settles late and ``hold`` is set one edge later.
 
 .. list-table:: PPI reset (``rst_ppi_n``, clock ``clk_ppi``)
    :header-rows: 1
@@ -508,7 +508,8 @@ The paths that remain start at a single flop that the reset clears, whose either
 * the pixel input's frame-start flops into the configuration crossing's take, where either outcome loads the pending set, which the next accepted frame takes anyway,
 * ``ppi_request_hs`` into the Gray count of Frame Ends, the same flop that drives the PHY,
 * the slice reset registers, which can put two slices into reset one edge apart, while the restart holds every slice in reset and releases all four at one edge,
-* the shadow registers into the holding register of the commit, which loads again from the defaults before the register side requests.
+* the shadow registers into the holding register of the commit, which loads again from the defaults before the register side requests,
+* ``u_restart.core_reset_registered`` into the request, ``link_run`` and the slice reset registers, each of which also takes ``core_rst_n`` directly, so that a late value at E1 is masked at E2.
 
 Such a flop has a cycle of its clock, less the logic behind it, to settle when it samples the assertion inside its window. That is less than a synchronizer's first stage has. It is the same exposure as every flop that a reset clears, because the kit's scan flops have no asynchronous clear, so these paths stand. No MTBF figure is given for them.
 

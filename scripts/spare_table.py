@@ -11,6 +11,9 @@ REGIONS = {
     "north_band": "North band",
     "row_channel": "Channel between the rows",
     "central_channel": "Central channel",
+    "context": "Context store",
+    "coder": "Coder",
+    "packer": "Packer",
 }
 TYPES = [
     ("INV", "inverter"),
@@ -89,6 +92,7 @@ def main():
         counts[label, region] += 1
         masters.setdefault(label, set()).add(master)
     labels = [label for _, label in TYPES if label in masters]
+    regions = {region: title for region, title in REGIONS.items() if any(region == row[2] for row in spares)}
 
     # Write the table
     lines = [
@@ -100,22 +104,22 @@ def main():
         "   * - Type",
         "     - Master",
     ]
-    lines += [f"     - {title}" for title in REGIONS.values()]
+    lines += [f"     - {title}" for title in regions.values()]
     lines.append("     - Total")
     for label in labels:
         lines.append(f"   * - {label}")
         lines.append(f"     - {', '.join(sorted(masters[label]))}")
-        for region in REGIONS:
+        for region in regions:
             lines.append(f"     - {counts[label, region]}")
-        lines.append(f"     - {sum(counts[label, region] for region in REGIONS)}")
+        lines.append(f"     - {sum(counts[label, region] for region in regions)}")
     lines.append("   * - all")
     lines.append("     -")
-    for region in REGIONS:
+    for region in regions:
         lines.append(f"     - {sum(counts[label, region] for label in labels)}")
     lines.append(f"     - {len(spares)}")
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for region, title in REGIONS.items():
+    for region, title in regions.items():
         print(f"spare table: {title.lower()}: {sum(counts[label, region] for label in labels)} cells")
     print(f"spare table: wrote {arguments.output}")
 

@@ -56,6 +56,13 @@ proc count_violations {label} {
       [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
     dict for {kind value} $count { dict incr total $kind $value }
   }
+
+  # Count a hold slack under the floor as a violation
+  # A level whose hold slack must stay near its release's repairs up to ECO_HOLD_FLOOR, in ps.
+  if {[dict get $total hold] == 0 && [info exists ::env(ECO_HOLD_FLOOR)] && [worst_slack -min] < $::env(ECO_HOLD_FLOOR)} {
+    puts [format "eco: %-7s hold %.1f ps is under the floor of %s ps" $label [worst_slack -min] $::env(ECO_HOLD_FLOOR)]
+    dict set total hold 1
+  }
   return $total
 }
 
@@ -101,7 +108,10 @@ proc repair_round {round found} {
   lassign [snapshot $block] cells nets
   global_route -start_incremental
 
-  # Repair slew, capacitance and fanout, then setup and hold
+  # Give slack away for power, or repair slew, capacitance and fanout, then setup and hold
+  if {[dict exists $found recover]} {
+    repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN)
+  }
   if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]} {
     repair_design
   }
@@ -109,7 +119,9 @@ proc repair_round {round found} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   }
   if {[dict get $found hold]} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set margin $::env(HOLD_SLACK_MARGIN)
+    if {[info exists ::env(ECO_HOLD_FLOOR)]} { set margin [expr {max($margin, $::env(ECO_HOLD_FLOOR))}] }
+    repair_timing -hold -hold_margin $margin
   }
   step "round $round: repair"
 
@@ -155,6 +167,13 @@ proc repair_round {round found} {
   foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+
+  # Route again the nets whose wires a repair took away
+  # A repair that is taken back can leave the nets that it tried without their detailed wires.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set touched [$net getName] 1 }
   }
   puts "eco: round $round: $added cells added, $removed removed, [expr {[llength $changed] - $added}] resized or moved, [dict size $touched] nets to route again"
 
@@ -206,13 +225,25 @@ step "report violations"
 file copy -force $::env(ECO_SPEF) $eco_dir/7_eco.spef
 close [open $eco_dir/7_eco_changes.txt w]
 
+# Recover power first, where asked
+# Cells with slack are sized down or moved to a higher threshold, keeping ECO_RECOVER_MARGIN ps of setup slack at
+# every corner, and the rounds below repair what that breaks.
+set round 0
+if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne ""} {
+  incr round
+  puts "eco: round $round: recover power on $::env(ECO_RECOVER_POWER)% of the paths, keeping $::env(ECO_RECOVER_MARGIN) ps"
+  repair_round $round [dict create recover 1 setup 0 hold 0 slew 0 capacitance 0 fanout 0]
+  set found [count_violations "round $round"]
+  set left [tcl::mathop::+ {*}[dict values $found]]
+}
+
 # Repair in rounds until nothing is left
 # The router moves untouched neighbours to make way, and a long detour can break a limit again.
-set round 0
-if {$left == 0} {
+if {$left == 0 && $round == 0} {
   puts "eco: nothing to repair, the outputs are the routed layout unchanged"
 }
-while {$left > 0 && $round < $::env(ECO_ROUNDS)} {
+set rounds [expr {$round + $::env(ECO_ROUNDS)}]
+while {$left > 0 && $round < $rounds} {
   incr round
   puts "eco: round $round: $left violations to repair"
   if {[repair_round $round $found] == 0} {

@@ -66,6 +66,14 @@ proc leaf_net {term} {
       }
       return $net
     }
+    netof {
+      lassign $term kind name pin
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} { error "patch: no instance $name in the base" }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "patch: no net on $name/$pin in the base" }
+      return [$iterm getNet]
+    }
     port {
       set bterm [$block findBTerm [lindex $term 1]]
       if {$bterm eq "NULL"} { error "patch: no port [lindex $term 1]" }
@@ -135,14 +143,84 @@ proc eco_drive {name pin term} {
   lappend ::driven [$inst getName]
 }
 
+# Add a clock gate ahead of clock pins of the base
+# The gate is fed from the input of the leaf buffer that clocked its loads, beside that buffer, so that the loads'
+# clock arrives about as before and their inputs keep their hold margin. A gate of the synthesized size can
+# be too weak for a macro's clock pin, so PATCH_CLOCK_GATE can name a stronger one. It is placed at the first load's
+# clock pin, and a leaf buffer left without loads is removed.
+set new_gates {}
+set removed {}
+set removed_nets {}
+proc eco_clock_gate {name master pins loads} {
+  if {[info exists ::env(PATCH_CLOCK_GATE)] && $::env(PATCH_CLOCK_GATE) ne ""} { set master $::env(PATCH_CLOCK_GATE) }
+  set cell [$::db findMaster $master]
+  if {$cell eq "NULL"} { error "patch: no master $master" }
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $cell [db_name $name]]
+  foreach {pin term} $pins {
+    set net [leaf_net $term]
+    [$inst findITerm $pin] connect $net
+    dict set ::touched_nets [$net getName] 1
+  }
+  set leaf "NULL"
+  set gated [odb::dbNet_create $block "[string map {. _ [ _ ] _} $name]_gclk"]
+  $gated setSigType CLOCK
+  foreach load $loads {
+    lassign $load load_name load_pin
+    set load_inst [find_inst $load_name]
+    if {$load_inst eq "NULL"} { error "patch: no load $load_name in the base" }
+    set iterm [$load_inst findITerm $load_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "patch: no clock net on $load_name/$load_pin" }
+    if {$leaf eq "NULL"} {
+      set leaf [$iterm getNet]
+      set box [$iterm getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+    } elseif {[$iterm getNet] ne $leaf} {
+      error "patch: the loads of $name sit on different clock nets"
+    }
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  set source $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set source [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$inst findITerm CLK] connect $source
+  [$inst findITerm GCLK] connect $gated
+  set leaf_name [$leaf getName]
+
+  # Remove a leaf buffer that now clocks nothing
+  set loads_left 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} { incr loads_left }
+  }
+  if {$source ne $leaf && $loads_left == 0} {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    lappend ::removed "[$buffer getName] [[$buffer getMaster] getName]"
+    lappend ::removed_nets $leaf_name
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+  } else {
+    dict set ::touched_nets [$leaf getName] 1
+  }
+  dict set ::touched_nets [$source getName] 1
+  dict set ::touched_nets [$gated getName] 1
+  lappend ::new_gates [$inst getName]
+  puts "patch: add clock gate $name ($master) on [$source getName], the source of $leaf_name, ahead of [llength $loads] loads"
+}
+
 # Apply the patch
 source $::env(PATCH_FILE)
-puts "patch: [dict size $new_registers] registers and [llength $new_cells] cells added, [llength $old_nets] register inputs reconnected"
+puts "patch: [dict size $new_registers] registers, [llength $new_gates] clock gates and [llength $new_cells] cells added, [llength $old_nets] register inputs reconnected"
 step "apply $::env(PATCH_FILE)"
 
 # Remove the cells that now drive nothing
 # The walk starts at the registers' old inputs and stops at registers, ports and blocks.
-set removed {}
 set queue $old_nets
 while {[llength $queue]} {
   set queue [lassign $queue name]
@@ -287,10 +365,11 @@ step "place and stitch"
 
 # List what the patch changed, for the comparison with the base
 set list [open $eco_dir/7_patch_changes.txt w]
-foreach name [concat [dict keys $new_registers] $new_cells] { puts $list "cell $name" }
+foreach name [concat [dict keys $new_registers] $new_gates $new_cells] { puts $list "cell $name" }
 foreach line $removed { puts $list "removed [lindex $line 0]" }
 foreach name $stitched { puts $list "stitch $name" }
 foreach name $driven { puts $list "drive $name" }
+foreach name $removed_nets { puts $list "net $name" }
 foreach name [dict keys $touched_nets] {
   if {[$block findNet $name] ne "NULL"} { puts $list "net $name" }
 }

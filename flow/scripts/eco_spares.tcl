@@ -83,35 +83,53 @@ foreach inst [$block getInsts] {
   if {$status eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-# Find the spine's regions from the blocks
-# The north band lies above the upper row of blocks, the channel between the rows between the two rows, and the
-# central channel beside them.
-set block_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend block_boxes [$inst getBBox] }
-}
-if {[llength $block_boxes] == 0} { error "spares: no hardened block to find the regions by" }
-set die [$block getDieArea]
-set middle_y 0
-foreach box $block_boxes { set middle_y [expr {$middle_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $block_boxes]}] }
-set lower_top [$die yMin]
-set upper_bottom [$die yMax]
-set upper_top [$die yMin]
-foreach box $block_boxes {
-  if {([$box yMin] + [$box yMax]) / 2.0 < $middle_y} {
-    set lower_top [expr {max($lower_top, [$box yMax])}]
-  } else {
-    set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+# Find the regions
+# With SPARE_REGIONS, each region is a unit, named with the pattern of its cells, and spans every row. Without it,
+# the spine's regions are found from the blocks: the north band lies above the upper row of blocks, the channel
+# between the rows between the two rows, and the central channel beside them.
+set unit_regions [setting SPARE_REGIONS ""]
+if {$unit_regions ne ""} {
+  set regions [dict keys $unit_regions]
+  proc unit_of {name} {
+    dict for {region pattern} $::unit_regions {
+      if {[string match $pattern $name]} { return $region }
+    }
+    return ""
   }
-  set upper_top [expr {max($upper_top, [$box yMax])}]
+} else {
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend block_boxes [$inst getBBox] }
+  }
+  if {[llength $block_boxes] == 0} { error "spares: no hardened block to find the regions by" }
+  set die [$block getDieArea]
+  set middle_y 0
+  foreach box $block_boxes { set middle_y [expr {$middle_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $block_boxes]}] }
+  set lower_top [$die yMin]
+  set upper_bottom [$die yMax]
+  set upper_top [$die yMin]
+  foreach box $block_boxes {
+    if {([$box yMin] + [$box yMax]) / 2.0 < $middle_y} {
+      set lower_top [expr {max($lower_top, [$box yMax])}]
+    } else {
+      set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    }
+    set upper_top [expr {max($upper_top, [$box yMax])}]
+  }
+  if {$lower_top >= $upper_bottom} { error "spares: the blocks leave no channel between the rows" }
+  set regions {north_band row_channel central_channel}
 }
-if {$lower_top >= $upper_bottom} { error "spares: the blocks leave no channel between the rows" }
 proc region_of {x y} {
   if {$y >= $::upper_top} { return north_band }
   if {$y >= $::lower_top && $y < $::upper_bottom} { return row_channel }
   return central_channel
 }
-set regions {north_band row_channel central_channel}
+
+# Give a cell its region, by its unit or its place
+proc cell_region {inst x y} {
+  if {$::unit_regions ne ""} { return [unit_of [$inst getName]] }
+  return [region_of $x $y]
+}
 
 # Map the free sites of every row
 # A site is taken by a placed cell, a block with its halo or a placement blockage.
@@ -123,7 +141,10 @@ foreach row [$block getRows] {
   set index [llength $rows]
   set site_width [[$row getSite] getWidth]
   set origin_x [lindex [$row getOrigin] 0]
-  set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set region ""
+  if {$unit_regions eq ""} {
+    set region [region_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
   lappend rows [list $origin_x [$box yMin] [$box yMax] $site_width [$row getSiteCount] [$row getOrient] $region]
   set free($index) [string repeat 0 [$row getSiteCount]]
   dict lappend rows_at [$box yMin] $index
@@ -170,34 +191,57 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-set free_sites [dict create north_band 0 row_channel 0 central_channel 0]
+set free_sites [dict create]
+foreach region $regions { dict set free_sites $region 0 }
 for {set index 0} {$index < [llength $rows]} {incr index} {
-  dict incr free_sites [lindex $rows $index 6] [regexp -all 0 $free($index)]
+  set count [regexp -all 0 $free($index)]
+  if {$unit_regions ne ""} {
+    foreach region $regions { dict incr free_sites $region $count }
+  } else {
+    dict incr free_sites [lindex $rows $index 6] $count
+  }
 }
 
-# Share the clusters out by the spine's logic in each region
-# Each region with cells of its own gets clusters in proportion to them, and at least one.
-set logic [dict create north_band {} row_channel {} central_channel {}]
+# Collect the own cells of each region
+set logic [dict create]
+foreach region $regions { dict set logic $region {} }
+set region_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [dict exists $physical [$master getName]] || [$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend logic [region_of $x $y] [list $x $y]
+  set region [cell_region $inst $x $y]
+  if {$region eq ""} continue
+  dict lappend logic $region [list $x $y]
+  incr region_cells
+}
+if {$region_cells == 0} { error "spares: no cell lies in any region" }
+
+# Share the clusters out over the regions
+# A region of the spine gets clusters in proportion to its own cells, and at least one if it has any. Units share
+# them evenly, since a unit's cells are known by name only where synthesis kept it, as for registers.
+set weights [dict create]
+set total_weight 0
+foreach region $regions {
+  set cells [llength [dict get $logic $region]]
+  if {$unit_regions ne ""} { set cells [expr {$cells ? 1 : 0}] }
+  dict set weights $region $cells
+  incr total_weight $cells
 }
 set shares [dict create]
 set given 0
 foreach region $regions {
-  set cells [llength [dict get $logic $region]]
-  set share [expr {$cells ? max(1, int(double($clusters) * $cells / $own_cells)) : 0}]
+  set weight [dict get $weights $region]
+  set share [expr {$weight ? max(1, int(double($clusters) * $weight / $total_weight)) : 0}]
   dict set shares $region $share
   incr given $share
 }
 while {$given < $clusters} {
   set best ""
   foreach region $regions {
-    set want [expr {double($clusters) * [llength [dict get $logic $region]] / $own_cells - [dict get $shares $region]}]
+    set want [expr {double($clusters) * [dict get $weights $region] / $total_weight - [dict get $shares $region]}]
     if {$best eq "" || $want > $best_want} {
       set best $region
       set best_want $want
@@ -239,7 +283,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $leaf_roots $name]} { dict set leaf_roots $name [clock_root [$pin getNet]] }
   if {[dict get $leaf_roots $name] ne $spare_clock} continue
   lassign [$inst getLocation] x y
-  dict lappend leaves $name [list $x $y [region_of $x $y]]
+  dict lappend leaves $name [list $x $y [cell_region $inst $x $y]]
 }
 if {[dict size $leaves] == 0} { error "spares: no ungated leaf of $spare_clock" }
 puts "spares: [dict size $leaves] ungated leaves of $spare_clock"
@@ -338,9 +382,14 @@ proc clocked {master} {
 }
 
 # Group the rows by region
-set region_rows [dict create north_band {} row_channel {} central_channel {}]
+set region_rows [dict create]
+foreach region $regions { dict set region_rows $region {} }
 for {set index 0} {$index < [llength $rows]} {incr index} {
-  dict lappend region_rows [lindex $rows $index 6] $index
+  if {$unit_regions ne ""} {
+    foreach region $regions { dict lappend region_rows $region $index }
+  } else {
+    dict lappend region_rows [lindex $rows $index 6] $index
+  }
 }
 
 # Add the clusters
@@ -401,6 +450,7 @@ foreach region $regions {
     foreach flop $flops {
       lassign $flop master tie name
       lassign [nearest_leaf $region $centre_x $centre_y] leaf sink_x sink_y leaf_region
+      if {![dict exists $region_rows $leaf_region]} { set leaf_region $region }
       set inst [add_spare $name $master $leaf_region $sink_x $sink_y]
       lassign [$inst getLocation] x y
       set leaf_farthest [expr {max($leaf_farthest, abs($x - $sink_x) + abs($y - $sink_y))}]

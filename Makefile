@@ -9,7 +9,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: all cases model-test function-slice function-csitx function-csitx-1-2 ci check-placed-slice test-check-placed equiv-slice \
+.PHONY: all cases model-test function-slice function-csitx function-csitx-1-2 function-slice-1-3 function-csitx-1-3 ci check-placed-slice test-check-placed equiv-slice \
   early-slice early-csitx scan-shift-slice scan-shift-csitx test-scan-shift four-state test-four-state signoff clean
 
 all: layout
@@ -31,11 +31,18 @@ function-csitx:
 function-csitx-1-2: release-sources
 	$(SIGNOFF) run signoff/csitx_1_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-2-function
 
+function-slice-1-3: release13-sources
+	$(SIGNOFF) run signoff/slice_1_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/slice-1-3-function
+
+function-csitx-1-3: release13-sources
+	$(SIGNOFF) run signoff/csitx_1_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-3-function
+
 # Continuous integration
-# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The top's
-# bench runs on release 1.2's sources; the frozen ones are release 1.0's (make function-csitx runs them).
+# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The bench
+# runs on release 1.3's sources at both levels; the frozen ones are release 1.0's (make function-slice and
+# function-csitx run them).
 CI_WORK = $(CI_DIR)/work
-CI_STAGES = model-test function-slice function-csitx-1-2 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
+CI_STAGES = model-test function-slice-1-3 function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -209,14 +216,14 @@ doc/csitx_pins.rst: $(csitx_ECO)/csitx.lef scripts/pin_table.py
 pictures: doc/images/slice.png doc/images/csitx.png doc/images/csitx_congestion.png
 
 # Full rebuild and sign-off
-# make signoff signs off the current release, 1.2, whose steps follow the release's ECO below. make signoff-1-0
+# make signoff signs off the current release, 1.3, whose steps follow the release's ECO below. make signoff-1-0
 # lays out both levels of the frozen design and passes their ECO round. The sign-off command then judges the slice
 # and the top, and the project's own scripts run, the hand-off among them, which is timed flat again from its own
 # folder. Every step runs after a failure too, and the closing line counts them.
 SIGNOFF_STEPS = signoff-slice signoff-csitx flat-timing handoff flat-timing-handoff budget-check scan-shift-slice \
   scan-shift-csitx four-state check-targets
 .PHONY: signoff-1-0 signoff-slice signoff-csitx budget-check
-signoff: release-signoff
+signoff: release13-signoff
 
 signoff-1-0: eco-slice eco-csitx
 	@passed=0; failed=0; \
@@ -647,4 +654,368 @@ doc/images/csitx_1_2.png: $(RELEASE_ECO)/7_eco.def $(PROJECT_DIR)/flow/scripts/p
 # It is taken from the spare stage's list and committed with its generator named in its first line.
 $(RELEASE_ECO)/7_spares.csv: $(RELEASE_ECO)/7_spares.odb ;
 doc/spare_cells.rst: $(RELEASE_ECO)/7_spares.csv scripts/spare_table.py
+	python3 scripts/spare_table.py $< $@
+
+# Release 1.2, the base of release 1.3's top
+# The committed files of release 1.2's commit are unpacked from this clone's history and built in a folder of their
+# own, on the shared builds of releases 1.0 and 1.1, so their content stamps stay the same. A clone without that
+# commit fails here.
+BASE12_COMMIT = 8e4aa14ff8d082da40f50bcc1fb4c46e66b56749
+BASE12_DIR = $(BUILD_DIR)/base_1_2
+BASE12_SRC = $(BASE12_DIR)/src
+BASE12_BUILD = $(BASE12_DIR)/build
+BASE12_ECO = $(BASE12_BUILD)/release_1_2/eco
+BASE12_VIEWS = $(BASE12_BUILD)/release_1_2/views
+BASE12_MAKE = $(MAKE) --no-print-directory -C $(BASE12_SRC) BUILD_DIR=$(BASE12_BUILD) BASE_DIR=$(BASE_DIR) \
+  BASE11_DIR=$(BASE11_DIR) THREADS=$(THREADS)
+$(BASE12_SRC)/Makefile:
+	@git -C $(PROJECT_DIR) cat-file -e $(BASE12_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "base 1.2: FAIL, release commit $(BASE12_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(BASE12_SRC)
+	mkdir -p $(BASE12_SRC)
+	git -C $(PROJECT_DIR) archive $(BASE12_COMMIT) | tar -x -C $(BASE12_SRC)
+
+.PHONY: base-1-2
+base-1-2: $(BASE12_SRC)/Makefile base-1-1
+	$(BASE12_MAKE) release-eco $(BASE12_VIEWS)/csitx_slow.lib $(BASE12_BUILD)/csitx_1_2/synth.v
+
+$(BASE12_ECO)/7_eco.odb $(BASE12_ECO)/7_eco.v $(BASE12_ECO)/7_eco.def $(BASE12_ECO)/7_eco.spef $(BASE12_ECO)/7_eco.gds \
+  $(BASE12_ECO)/csitx.lef $(BASE12_BUILD)/csitx_1_2/synth.v: $(BASE12_SRC)/Makefile FORCE
+	@$(MAKE) --no-print-directory base-1-2
+
+# Release 1.3 sources
+# Release 1.3 changes the slice's RTL alone, by a third patch on a copy of release 1.2's sources. The bench is
+# copied unchanged. designs/slice_1_3.json and designs/csitx_1_3.json list the files of the copy.
+RELEASE13_PATCH = $(PROJECT_DIR)/eco/release_1_3.patch
+RELEASE13_SRC = $(PROJECT_DIR)/build/release_1_3/src
+RELEASE13_STAMP = $(PROJECT_DIR)/build/release_1_3/stamps/sources
+RELEASE13_FILES = $(call design_files,csitx_1_3)
+RELEASE13_SLICE_FILES = $(call design_files,slice_1_3)
+$(RELEASE13_STAMP): $(RELEASE13_PATCH) $(RELEASE_STAMP) FORCE
+	$(call write_stamp)
+
+$(RELEASE13_SRC)/applied: $(RELEASE13_STAMP) $(RELEASE_SRC)/applied
+	rm -rf $(RELEASE13_SRC)
+	mkdir -p $(RELEASE13_SRC)
+	cp -r $(RELEASE_SRC)/rtl $(RELEASE_SRC)/tb $(RELEASE13_SRC)/
+	patch -p1 -s -d $(RELEASE13_SRC) < $(RELEASE13_PATCH)
+	@if grep -q "^+++ b/tb/" $(RELEASE13_PATCH); then echo "release 1.3: FAIL, the patch touches the bench"; exit 1; fi
+	@diff -r $(RELEASE_SRC)/tb $(RELEASE13_SRC)/tb > /dev/null || { echo "release 1.3: FAIL, the bench differs from release 1.2's"; exit 1; }
+	touch $@
+
+$(sort $(RELEASE13_FILES) $(RELEASE13_SLICE_FILES)): $(RELEASE13_SRC)/applied ;
+
+.PHONY: release13-sources
+release13-sources: $(RELEASE13_SRC)/applied
+
+# Synthesis of release 1.3's slice
+$(eval $(call synthesis_rules,slice_1_3,csitx_slice,$(RELEASE13_SLICE_FILES),$(SLICE_SDC),,))
+
+# Release 1.3 netlist patch of the slice
+# The committed patch must be the one that the generator writes from the slice's synthesis against release 1.0's
+# routed slice, so a stale patch fails.
+RELEASE13_DIR = $(BUILD_DIR)/release_1_3
+SLICE13_NETLIST_PATCH = $(PROJECT_DIR)/eco/release_1_3_netlist.tcl
+SLICE13_CONES = $(PROJECT_DIR)/eco/release_1_3.cones
+BASE_SLICE_ECO = $(BASE_BUILD)/slice/eco
+SLICE13_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+slice13_patch = python3 $(PROJECT_DIR)/scripts/eco_cones.py --netlist $(BUILD_DIR)/slice_1_3/synth.v \
+  --base $(BASE_SLICE_ECO)/7_eco.v --top csitx_slice --lef $(SLICE13_LEFS) --cones $(SLICE13_CONES) --prefix eco13_ \
+  --output $(1)
+.PHONY: release13-patch check-release13-patch
+release13-patch: $(BUILD_DIR)/slice_1_3/synth.v $(BASE_SLICE_ECO)/7_eco.odb
+	$(call slice13_patch,$(SLICE13_NETLIST_PATCH))
+
+check-release13-patch: $(BUILD_DIR)/slice_1_3/synth.v $(BASE_SLICE_ECO)/7_eco.odb
+	@mkdir -p $(RELEASE13_DIR)
+	$(call slice13_patch,$(RELEASE13_DIR)/netlist_patch.tcl)
+	@cmp -s $(RELEASE13_DIR)/netlist_patch.tcl $(SLICE13_NETLIST_PATCH) || \
+	  { echo "release 1.3 patch: FAIL, eco/release_1_3_netlist.tcl differs from the one generated now (make release13-patch)"; exit 1; }
+	@echo "release 1.3 patch: eco/release_1_3_netlist.tcl matches the slice's synthesis"
+
+$(BASE_SLICE_ECO)/7_eco.odb $(BASE_SLICE_ECO)/7_eco.v $(BASE_SLICE_ECO)/7_eco.def $(BASE_SLICE_ECO)/7_eco.spef: $(BASE_SRC)/Makefile FORCE
+	@$(MAKE) --no-print-directory base
+
+# Release 1.3 ECO on release 1.0's routed slice
+# The patch stage adds the clock gates, at the size and threshold of the tree's own gates, since the synthesized one
+# cannot drive an SRAM's clock pin within the slew limit. The spare stage places the slice's spare cells by the units
+# that they serve, 2% of the cells with their tie cells on top, and the ECO rounds repair timing and hold.
+SLICE13_ECO = $(RELEASE13_DIR)/slice
+SLICE13_ORFS = cd $(RELEASE13_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/slice/config.mk WORK_HOME=$(RELEASE13_DIR)/work FLOW_VARIANT=base \
+  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BASE_BUILD) FLOW_SDC=$(BASE_BUILD)/slice/layout.sdc OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+SLICE13_SPARES = SPARE_REGIONS="context u_context.* coder u_coder.* packer u_packer.*" SPARE_PERCENT=2.0
+$(SLICE13_ECO)/7_patch.odb: $(BASE_SLICE_ECO)/7_eco.odb $(SLICE13_NETLIST_PATCH) $(PROJECT_DIR)/flow/scripts/eco_patch.tcl
+	@$(MAKE) --no-print-directory check-release13-patch
+	@mkdir -p $(SLICE13_ECO)
+	@echo "patch: release 1.3 slice, log in $(SLICE13_ECO)/7_patch.log"
+	@$(SLICE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=7_patch \
+	  LOG_DIR=$(SLICE13_ECO) REPORTS_DIR=$(SLICE13_ECO) OBJECTS_DIR=$(SLICE13_ECO)/objects ECO_DIR=$(SLICE13_ECO) \
+	  PATCH_BASE_DB=$(BASE_SLICE_ECO)/7_eco.odb PATCH_FILE=$(SLICE13_NETLIST_PATCH) PATCH_CLOCK_GATE=ICGx4_ASAP7_75t_L > /dev/null \
+	  || { tail -30 $(SLICE13_ECO)/7_patch.log; exit 1; }
+	@grep -E "^patch: ([0-9]|add clock gate|.*routing violations|.*nets to route)" $(SLICE13_ECO)/7_patch.log
+
+$(SLICE13_ECO)/7_spares.odb: $(SLICE13_ECO)/7_patch.odb $(PROJECT_DIR)/flow/scripts/eco_spares.tcl
+	@echo "spares: release 1.3 slice, log in $(SLICE13_ECO)/7_spares.log"
+	@$(SLICE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_spares.tcl RUN_LOG_NAME_STEM=7_spares \
+	  LOG_DIR=$(SLICE13_ECO) REPORTS_DIR=$(SLICE13_ECO) OBJECTS_DIR=$(SLICE13_ECO)/objects ECO_DIR=$(SLICE13_ECO) \
+	  SPARES_BASE_DB=$(SLICE13_ECO)/7_patch.odb $(SLICE13_SPARES) > /dev/null \
+	  || { tail -30 $(SLICE13_ECO)/7_spares.log; exit 1; }
+	@grep "^spares:" $(SLICE13_ECO)/7_spares.log
+
+# Release 1.0's slice held 8.5 ps of hold at the fast corner, and the SRAMs' gated clocks arrive a little later, so
+# the rounds repair hold up to 9 ps.
+SLICE13_HOLD_FLOOR = 9
+$(SLICE13_ECO)/7_eco.odb: $(SLICE13_ECO)/7_spares.odb $(PROJECT_DIR)/flow/scripts/eco.tcl
+	@echo "eco: release 1.3 slice, log in $(SLICE13_ECO)/7_eco.log"
+	@$(SLICE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  LOG_DIR=$(SLICE13_ECO) REPORTS_DIR=$(SLICE13_ECO) OBJECTS_DIR=$(SLICE13_ECO)/objects ECO_DIR=$(SLICE13_ECO) \
+	  ECO_DB=$(SLICE13_ECO)/7_spares.odb ECO_SPEF=$(SLICE13_ECO)/7_spares.spef ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_HOLD_FLOOR=$(SLICE13_HOLD_FLOOR) > /dev/null || { tail -30 $(SLICE13_ECO)/7_eco.log; exit 1; }
+	@grep "^eco:" $(SLICE13_ECO)/7_eco.log
+
+$(SLICE13_ECO)/7_eco.v $(SLICE13_ECO)/7_eco.def $(SLICE13_ECO)/7_eco.spef: $(SLICE13_ECO)/7_eco.odb ;
+
+$(SLICE13_ECO)/7_eco.gds: $(SLICE13_ECO)/7_eco.odb
+	rm -rf $(SLICE13_ECO)/gds
+	mkdir -p $(SLICE13_ECO)/gds
+	cp $(SLICE13_ECO)/7_eco.def $(SLICE13_ECO)/gds/6_final.def
+	$(SLICE13_ORFS) RESULTS_DIR=$(SLICE13_ECO)/gds OBJECTS_DIR=$(SLICE13_ECO)/gds LOG_DIR=$(SLICE13_ECO)/gds \
+	  do-klayout_tech do-klayout do-gds-merged > $(SLICE13_ECO)/merge.log 2>&1 \
+	  || { tail -20 $(SLICE13_ECO)/merge.log; exit 1; }
+	cp $(SLICE13_ECO)/gds/6_1_merged.gds $@
+
+# Release 1.3 views of the slice, one corner a session
+SLICE13_VIEWS = $(RELEASE13_DIR)/slice_views
+$(SLICE13_VIEWS)/csitx_slice.lef $(SLICE13_VIEWS)/csitx_slice_slow.lib $(SLICE13_VIEWS)/csitx_slice_typ.lib \
+  $(SLICE13_VIEWS)/csitx_slice_fast.lib &: $(SLICE13_ECO)/7_eco.odb $(SLICE13_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
+	rm -rf $(SLICE13_VIEWS)
+	mkdir -p $(SLICE13_VIEWS)
+	cp $(SLICE13_ECO)/7_eco.odb $(SLICE13_ECO)/7_eco.spef $(SLICE13_VIEWS)/
+	for corner in slow typ fast; do \
+	  $(SLICE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RESULTS_DIR=$(SLICE13_VIEWS) LOG_DIR=$(SLICE13_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
+	done
+
+.PHONY: release13-slice
+release13-slice: $(SLICE13_ECO)/7_eco.gds $(SLICE13_VIEWS)/csitx_slice.lef
+
+# Synthesis of release 1.3's top
+# The top with the slice of release 1.3 as a block, as the reference of the top's ECO and its equivalence check.
+$(eval $(call synthesis_rules,csitx_1_3,csitx,$(RELEASE13_FILES),$(CSITX_SDC),csitx_slice,$(SLICE13_VIEWS)/csitx_slice_slow.lib))
+
+# Release 1.3 ECO on release 1.2's routed top
+# The top's netlist is release 1.2's. The rounds time it with the slice views of release 1.3 and repair what they
+# break, and the GDS merges release 1.3's slice.
+RELEASE13_ECO = $(RELEASE13_DIR)/eco
+RELEASE13_ORFS = cd $(RELEASE13_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/csitx/config.mk WORK_HOME=$(RELEASE13_DIR)/work_top FLOW_VARIANT=base \
+  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BASE_BUILD) SLICE_VIEWS=$(SLICE13_VIEWS) FLOW_SDC=$(BASE_BUILD)/csitx/layout.sdc \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+$(RELEASE13_ECO)/7_eco.odb: $(BASE12_ECO)/7_eco.odb $(SLICE13_VIEWS)/csitx_slice_slow.lib $(PROJECT_DIR)/flow/scripts/eco.tcl
+	@mkdir -p $(RELEASE13_ECO)
+	@echo "eco: release 1.3 top, log in $(RELEASE13_ECO)/7_eco.log"
+	@$(RELEASE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  LOG_DIR=$(RELEASE13_ECO) REPORTS_DIR=$(RELEASE13_ECO) OBJECTS_DIR=$(RELEASE13_ECO)/objects ECO_DIR=$(RELEASE13_ECO) \
+	  ECO_DB=$(BASE12_ECO)/7_eco.odb ECO_SPEF=$(BASE12_ECO)/7_eco.spef ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
+	  || { tail -30 $(RELEASE13_ECO)/7_eco.log; exit 1; }
+	@grep "^eco:" $(RELEASE13_ECO)/7_eco.log
+
+$(RELEASE13_ECO)/7_eco.v $(RELEASE13_ECO)/7_eco.def $(RELEASE13_ECO)/7_eco.spef: $(RELEASE13_ECO)/7_eco.odb ;
+
+$(RELEASE13_ECO)/7_eco.gds: $(RELEASE13_ECO)/7_eco.odb $(SLICE13_ECO)/7_eco.gds
+	rm -rf $(RELEASE13_ECO)/gds
+	mkdir -p $(RELEASE13_ECO)/gds
+	cp $(RELEASE13_ECO)/7_eco.def $(RELEASE13_ECO)/gds/6_final.def
+	$(RELEASE13_ORFS) RESULTS_DIR=$(RELEASE13_ECO)/gds OBJECTS_DIR=$(RELEASE13_ECO)/gds LOG_DIR=$(RELEASE13_ECO)/gds \
+	  ADDITIONAL_GDS="$(SLICE13_ECO)/7_eco.gds" do-klayout_tech do-klayout do-gds-merged > $(RELEASE13_ECO)/merge.log 2>&1 \
+	  || { tail -20 $(RELEASE13_ECO)/merge.log; exit 1; }
+	cp $(RELEASE13_ECO)/gds/6_1_merged.gds $@
+
+$(RELEASE13_ECO)/csitx.lef: $(RELEASE13_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write_lef.tcl
+	LEF_SOURCE=$< LEF_TARGET=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_lef.tcl > $(RELEASE13_ECO)/write_lef.log 2>&1
+
+# Release 1.3 views of the top, one corner a session
+RELEASE13_VIEWS = $(RELEASE13_DIR)/views
+$(RELEASE13_VIEWS)/csitx_slow.lib: $(RELEASE13_ECO)/7_eco.odb $(RELEASE13_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
+	rm -rf $(RELEASE13_VIEWS)
+	mkdir -p $(RELEASE13_VIEWS)
+	cp $(RELEASE13_ECO)/7_eco.odb $(RELEASE13_ECO)/7_eco.spef $(RELEASE13_VIEWS)/
+	for corner in fast typ slow; do \
+	  $(RELEASE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RESULTS_DIR=$(RELEASE13_VIEWS) LOG_DIR=$(RELEASE13_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
+	done
+
+.PHONY: release13-eco
+release13-eco: release13-slice $(RELEASE13_ECO)/7_eco.gds $(RELEASE13_ECO)/csitx.lef $(RELEASE13_VIEWS)/csitx_slow.lib
+
+# Equivalence of release 1.3's layouts with their RTL
+# The slice's ECO netlist is compared with the slice's RTL, and the top's with the spine's RTL, the slice at its pins.
+# Scan is held off and the chain outputs are left out. The spare cells drive nothing, so no compared point reaches them.
+RELEASE13_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE13_FILES))
+.PHONY: equiv-release13-slice equiv-release13-top
+equiv-release13-slice: $(SLICE13_ECO)/7_eco.odb $(BUILD_DIR)/slice_1_3/synth.v
+	$(call equiv_check,$(RELEASE13_DIR)/equiv_slice,csitx_slice,$(SLICE13_ECO)/7_eco.v,$(BUILD_DIR)/slice_1_3/stages,clk_core,scan_en=0,scan_out,$(CHECK_LIBS),$(RELEASE13_SLICE_FILES))
+
+equiv-release13-top: $(RELEASE13_ECO)/7_eco.odb $(BUILD_DIR)/csitx_1_3/synth.v
+	$(call equiv_check,$(RELEASE13_DIR)/equiv_top,csitx,$(RELEASE13_ECO)/7_eco.v,$(BUILD_DIR)/csitx_1_3/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(SLICE13_VIEWS)/csitx_slice_slow.lib,$(RELEASE13_SPINE_FILES))
+
+# Changes of the release 1.3 ECO
+# Every cell and net of the slice that differs from release 1.0's routed slice must be listed by the patch, the
+# spare stage or the repair rounds, and every one of the top from release 1.2's by the repair rounds. Both abstracts
+# must equal their releases'.
+SLICE13_CHANGES = $(SLICE13_ECO)/7_patch_changes.txt $(SLICE13_ECO)/7_spares_changes.txt $(SLICE13_ECO)/7_eco_changes.txt
+.PHONY: release13-report test-release13-report
+release13-report: release13-eco $(BASE_SLICE_ECO)/7_eco.def $(BASE12_ECO)/7_eco.def $(BASE12_ECO)/csitx.lef
+	python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE_SLICE_ECO)/7_eco.def --eco $(SLICE13_ECO)/7_eco.def \
+	  --changes $(SLICE13_CHANGES) --report $(RELEASE13_DIR)/slice_changes.txt
+	python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE12_ECO)/7_eco.def --eco $(RELEASE13_ECO)/7_eco.def \
+	  --changes $(RELEASE13_ECO)/7_eco_changes.txt --report $(RELEASE13_DIR)/top_changes.txt
+	@cmp -s $(BASE_SLICE)/csitx_slice.lef $(SLICE13_VIEWS)/csitx_slice.lef || \
+	  { echo "eco report: FAIL, the slice's LEF differs from release 1.0's"; exit 1; }
+	@echo "eco report: the slice's LEF equals release 1.0's (size, pins and obstructions)"
+	@cmp -s $(BASE12_ECO)/csitx.lef $(RELEASE13_ECO)/csitx.lef || \
+	  { echo "eco report: FAIL, the top's LEF differs from release 1.2's"; exit 1; }
+	@echo "eco report: the top's LEF equals release 1.2's (size, pins and obstructions)"
+
+# Change report on a broken copy of the slice
+# A copy of the slice's ECO layout moves one cell that no stage touched, and the report must fail on it.
+REPORT13_CASES = $(RELEASE13_DIR)/report_cases
+test-release13-report: $(SLICE13_ECO)/7_eco.odb $(BASE_SLICE_ECO)/7_eco.def
+	python3 $(PROJECT_DIR)/tests/cases/eco_report/make_cases.py --def $(SLICE13_ECO)/7_eco.def \
+	  --changes $(SLICE13_CHANGES) --folder $(REPORT13_CASES)
+	@if python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(BASE_SLICE_ECO)/7_eco.def --eco $(REPORT13_CASES)/cell_moved.def \
+	  --changes $(SLICE13_CHANGES) --report $(REPORT13_CASES)/changes.txt \
+	  > $(REPORT13_CASES)/cell_moved.log 2>&1; then echo "cell_moved passed the change report"; exit 1; fi
+	@cat $(REPORT13_CASES)/cell_moved.log
+	@grep -q "MISS  cell $$(cat $(REPORT13_CASES)/cell_moved.txt) moved" $(REPORT13_CASES)/cell_moved.log || \
+	  { echo "cell_moved failed for another reason"; exit 1; }
+
+# Reset-domain crossings of release 1.3
+# The spine is release 1.2's, so its synthesized and routed netlists must pass with the slice views of release 1.3.
+.PHONY: reset-crossings-13
+reset-crossings-13: $(BUILD_DIR)/csitx_1_3/synth.v $(RELEASE13_ECO)/7_eco.odb
+	@mkdir -p $(RELEASE13_DIR)/reset_crossings
+	$(RESET_CROSSINGS) --lib $(SLICE13_VIEWS)/csitx_slice_slow.lib --netlist $(BUILD_DIR)/csitx_1_3/synth.v \
+	  > $(RELEASE13_DIR)/reset_crossings/synth.log 2>&1 || { tail -30 $(RELEASE13_DIR)/reset_crossings/synth.log; exit 1; }
+	@tail -1 $(RELEASE13_DIR)/reset_crossings/synth.log
+	$(RESET_CROSSINGS) --lib $(SLICE13_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE13_ECO)/7_eco.v \
+	  > $(RELEASE13_DIR)/reset_crossings/layout.log 2>&1 || { tail -30 $(RELEASE13_DIR)/reset_crossings/layout.log; exit 1; }
+	@tail -1 $(RELEASE13_DIR)/reset_crossings/layout.log
+
+# Power by unit and kind
+# The breakdown reads each level's sign-off power run and must add up to its figures. The top adds each slice copy
+# with the slice run's figure, as sign-off does.
+POWER_BREAKDOWN = python3 $(PROJECT_DIR)/scripts/power_breakdown.py --macro-mw fakeram_256x64=1.2
+.PHONY: release13-power
+release13-power:
+	$(POWER_BREAKDOWN) --run $(RELEASE13_DIR)/signoff_slice --title "Slice, release 1.3" \
+	  --output $(RELEASE13_DIR)/power_slice.rst
+	$(POWER_BREAKDOWN) --run $(RELEASE13_DIR)/signoff_csitx --block csitx_slice=$(RELEASE13_DIR)/signoff_slice/report.json \
+	  --title "Top, release 1.3" --output $(RELEASE13_DIR)/power_csitx.rst
+
+# Power breakdown on broken copies
+# Copies of the slice's power run, each broken in one way, must fail the breakdown with the expected reason.
+.PHONY: test-power-breakdown
+test-power-breakdown:
+	python3 $(PROJECT_DIR)/tests/cases/power_breakdown/run_cases.py --run $(RELEASE13_DIR)/signoff_slice \
+	  --folder $(RELEASE13_DIR)/power_cases
+
+# Release 1.3 sign-off
+# Both levels are the ECO's. The project's own checks read the same layouts: the equivalence of both ECO netlists,
+# the change reports, flat timing, the hand-off and flat timing on it, the budget table, scan shift, the four-state
+# run on the release's RTL and netlists, the targets, the reset-domain crossings and the power breakdown.
+RELEASE13_FLAT = FLAT_TOP_NETLIST=$(RELEASE13_ECO)/7_eco.v FLAT_TOP_SPEF=$(RELEASE13_ECO)/7_eco.spef \
+  FLAT_SLICE_NETLIST=$(SLICE13_ECO)/7_eco.v FLAT_SLICE_SPEF=$(SLICE13_ECO)/7_eco.spef
+RELEASE13_HANDOFF = HANDOFF_DIR=$(RELEASE13_DIR)/handoff HANDOFF_SLICE_ECO=$(SLICE13_ECO) HANDOFF_SLICE_VIEWS=$(SLICE13_VIEWS) \
+  HANDOFF_TOP_ECO=$(RELEASE13_ECO) HANDOFF_TOP_VIEWS=$(RELEASE13_VIEWS)
+RELEASE13_TARGETS = python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(SLICE13_ECO)/7_eco.def \
+  --slice-netlist $(SLICE13_ECO)/7_eco.v --top-def $(RELEASE13_ECO)/7_eco.def --top-netlist $(RELEASE13_ECO)/7_eco.v \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(SLICE13_VIEWS)/csitx_slice.lef \
+  --slice-limits $(PROJECT_DIR)/signoff/slice.limits.toml --top-limits $(PROJECT_DIR)/signoff/csitx.limits.toml
+RELEASE13_STEPS = reset-crossings-13 test-reset-crossings release13-report test-release13-report equiv-release13-slice \
+  equiv-release13-top release13-signoff-slice release13-signoff-csitx release13-power test-power-breakdown release13-flat-timing \
+  release13-handoff release13-flat-timing-handoff release13-budget-check release13-scan-shift release13-four-state \
+  release13-check-targets
+.PHONY: release13-signoff $(RELEASE13_STEPS)
+release13-signoff: release13-eco
+	@passed=0; failed=0; \
+	for step in $(RELEASE13_STEPS); do \
+	  echo "release signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "release signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release13-signoff-slice: release13-slice $(BUILD_DIR)/slice_1_3/synth.v
+	$(SIGNOFF) run signoff/slice_1_3.toml -j $(THREADS) --out $(RELEASE13_DIR)/signoff_slice
+
+release13-signoff-csitx: release13-eco $(BUILD_DIR)/csitx_1_3/synth.v
+	$(SIGNOFF) run signoff/csitx_1_3.toml -j $(THREADS) --out $(RELEASE13_DIR)/signoff_csitx
+
+release13-flat-timing: release13-eco
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(RELEASE13_DIR)/flat $(RELEASE13_FLAT)
+
+release13-handoff: release13-eco
+	$(MAKE) --no-print-directory handoff $(RELEASE13_HANDOFF) $(RELEASE13_FLAT)
+
+release13-flat-timing-handoff:
+	$(MAKE) --no-print-directory flat-timing FLAT_SOURCE=handoff FLAT_HANDOFF_DIR=$(RELEASE13_DIR)/handoff \
+	  FLAT_DIR=$(RELEASE13_DIR)/flat
+
+release13-budget-check: release13-eco
+	$(MAKE) --no-print-directory budget-table BUDGET_STAGE=after BUDGET_RUN=release-1-3 BUDGET_DIR=$(RELEASE13_DIR)/budget \
+	  BUDGET_TABLE=$(RELEASE13_DIR)/budget_after.rst $(RELEASE13_FLAT)
+
+release13-scan-shift: release13-eco
+	$(SCAN_SHIFT) --level csitx --netlist $(RELEASE13_ECO)/7_eco.v $(SLICE13_ECO)/7_eco.v \
+	  --folder $(RELEASE13_DIR)/verif/scan_csitx
+
+release13-four-state: release13-eco
+	$(FOUR_STATE) --design csitx_1_3 --bench $(RELEASE13_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(SLICE13_ECO)/7_eco.v --csitx-netlist $(RELEASE13_ECO)/7_eco.v \
+	  --folder $(RELEASE13_DIR)/verif/four_state
+
+release13-check-targets: release13-eco
+	$(RELEASE13_TARGETS)
+
+# Metal-only change on the slice's spare cells, a trial
+# As for the top in release 1.2: a small test change reconnects spare cells of release 1.3's routed slice with every
+# cell held in place, the frozen check holding the base layers must pass on it, and a copy with one cell moved by one
+# site must fail. The trial is not released.
+SLICE_SPARE_TRIAL = $(RELEASE13_DIR)/slice_spare_trial
+.PHONY: slice-spare-trial
+slice-spare-trial: $(SLICE13_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/eco_metal.tcl $(PROJECT_DIR)/eco/slice_spare_trial.tcl
+	rm -rf $(SLICE_SPARE_TRIAL)
+	mkdir -p $(SLICE_SPARE_TRIAL)
+	@$(SLICE13_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_metal.tcl RUN_LOG_NAME_STEM=8_metal \
+	  LOG_DIR=$(SLICE_SPARE_TRIAL) REPORTS_DIR=$(SLICE_SPARE_TRIAL) OBJECTS_DIR=$(SLICE_SPARE_TRIAL)/objects \
+	  ECO_DIR=$(SLICE_SPARE_TRIAL) METAL_BASE_DB=$(SLICE13_ECO)/7_eco.odb \
+	  METAL_CHANGE_FILE=$(PROJECT_DIR)/eco/slice_spare_trial.tcl > /dev/null \
+	  || { tail -30 $(SLICE_SPARE_TRIAL)/8_metal.log; exit 1; }
+	@grep "^metal:" $(SLICE_SPARE_TRIAL)/8_metal.log
+	python3 $(PROJECT_DIR)/tests/cases/eco_report/make_cases.py --def $(SLICE_SPARE_TRIAL)/8_metal.def \
+	  --changes $(SLICE_SPARE_TRIAL)/8_metal_changes.txt --folder $(SLICE_SPARE_TRIAL)/moved
+	$(SIGNOFF) run eco/slice_spare_trial.toml --only frozen -j $(THREADS) --out $(SLICE_SPARE_TRIAL)/frozen_pass \
+	  | tee $(SLICE_SPARE_TRIAL)/frozen_pass.log
+	@if $(SIGNOFF) run eco/slice_spare_trial.toml -D layout=$(SLICE_SPARE_TRIAL)/moved/cell_moved.def --only frozen \
+	  -j $(THREADS) --out $(SLICE_SPARE_TRIAL)/frozen_fail > $(SLICE_SPARE_TRIAL)/frozen_fail.log 2>&1; then \
+	  echo "slice spare trial: FAIL, the copy with a moved cell passes the frozen check"; exit 1; fi
+	@grep -A3 "FAIL  frozen" $(SLICE_SPARE_TRIAL)/frozen_fail.log
+	@grep -q "$$(cat $(SLICE_SPARE_TRIAL)/moved/cell_moved.txt | sed 's/[][\\]/./g')" $(SLICE_SPARE_TRIAL)/frozen_fail.log || \
+	  { echo "slice spare trial: FAIL, the frozen check failed without naming the moved cell"; exit 1; }
+	@echo "slice spare trial: the metal-only change keeps the base layers, and a moved cell fails the frozen check"
+
+# Layout picture of release 1.3's slice
+doc/images/slice_1_3.png: $(SLICE13_ECO)/7_eco.def $(PROJECT_DIR)/flow/scripts/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="" \
+	  PICTURE_RESOLUTION=0.25 $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE13_DIR)/picture.log 2>&1
+
+# Spare cell table of the slice for the integration notes
+$(SLICE13_ECO)/7_spares.csv: $(SLICE13_ECO)/7_spares.odb ;
+doc/slice_spare_cells.rst: $(SLICE13_ECO)/7_spares.csv scripts/spare_table.py
 	python3 scripts/spare_table.py $< $@

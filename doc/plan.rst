@@ -21,7 +21,7 @@ Levels and units
      - csitx
      - pixel input, rate controller, segment merge, packet FIFO, packetizer, register block, reset and configuration crossings
 
-The design's size is the measured one. With ``CONTEXTS`` at its largest allowed value of 128, a slice holds about 12,050 cells after synthesis and 13,595 placed, and the spine about 17,473 placed in release 1.2, 528 spare and tie cells among them (16,729 in release 1.1 and 16,494 in release 1.0), so the assembled block holds about 71,853 placed cells with 16 SRAMs. The plan estimated about 22,000 cells a slice and 102,000 in all. The slice's logic is what the specification asks for, and nothing is added to reach the estimate (the trial synthesis record in ``runs/``).
+The design's size is the measured one. With ``CONTEXTS`` at its largest allowed value of 128, a slice holds about 12,040 cells after synthesis and 14,166 placed in release 1.3, 336 spare and tie cells among them (13,595 in releases 1.0 to 1.2), and the spine about 17,473 placed from release 1.2, 528 spare and tie cells among them (16,729 in release 1.1 and 16,494 in release 1.0), so the assembled block holds about 74,137 placed cells with 16 SRAMs. The plan estimated about 22,000 cells a slice and 102,000 in all. The slice's logic is what the specification asks for, and nothing is added to reach the estimate (the trial synthesis record in ``runs/``).
 
 Each slice contains four ``fakeram_256x64`` macros (``u_linebuf0`` to ``u_linebuf2`` and ``u_fifo``), used through the ``sram_256x64`` wrapper. Clock gates, synchronizers and reset synchronizers are used only through ``clock_gate``, ``sync_bit`` and ``reset_sync``.
 
@@ -203,7 +203,7 @@ The line buffer holds the reconstructed rows y-1 and y-2 of the quarter, six pix
 
 Row y overwrites row y-2 word by word behind the reads. The read of word j+1 of row y-2 and the write of word j-1 of row y always fall in different SRAMs, so they can share a cycle. No SRAM ever sees two accesses in one cycle, which an assertion checks. The line buffer is not cleared at a frame start, because the first two rows of a frame use substitutes.
 
-The kit's SRAM view gives unknown read data in a cycle without a read, so ``sram_256x64`` captures the read data in the cycle after a read and holds it until the next read. The kit's simulation model also ORs a write into the old word, which the macro does not do, so every simulation uses the project's own model of ``fakeram_256x64`` with a plain overwrite and the same read timing.
+The kit's SRAM view gives unknown read data in a cycle without a read, so ``sram_256x64`` captures the read data in the cycle after a read and holds it until the next read. From release 1.3 the wrapper clocks the macro through a clock gate (``u_gate``) enabled by its chip enable, with ``scan_mode`` as the gate's test enable, so the macro sees a clock edge only in cycles that select it. The kit's view charges 1.345 pJ at each clock edge whether or not the macro is selected, which was 2.42 of each macro's 3.76 mW on the workload, while the line-buffer SRAMs are selected in 11% of cycles and the FIFO SRAM in 13%. A cycle without a selection does nothing in the macro either way, and the held read data does not depend on the macro's output between reads. The kit's simulation model also ORs a write into the old word, which the macro does not do, so every simulation uses the project's own model of ``fakeram_256x64`` with a plain overwrite and the same read timing.
 
 Slice pipeline
 --------------

@@ -245,10 +245,11 @@ def main():
                 loads.setdefault(net, []).append((name, pin))
 
     # Resolve a clock gate's input to the base
-    # A net that already reaches a register or a block of the base, such as a macro's chip enable, is taken from that
-    # pin, so its logic is not copied a second time. Names of other cells differ between netlists.
+    # A net that already reaches a register or a block of the base, such as a macro's chip enable or another clock
+    # gate's test enable, is taken from that pin, so its logic is not copied a second time and a port's own net,
+    # whose load the level's abstract states, gains no pin. Names of other cells differ between netlists.
     def gate_term(net):
-        if net in ports or net in reused:
+        if net in reused:
             return net_term(net)
         driver = drivers.get(net)
         if driver is not None and driver[0] and is_register(cells[driver[0]][0]):
@@ -256,6 +257,8 @@ def main():
         for name, pin in sorted(loads.get(net, [])):
             if name in base_cells and (is_register(cells[name][0]) or not is_combinational(name)):
                 return f"{{netof {name} {pin}}}"
+        if net in ports:
+            return net_term(net)
         fail(f"clock gate input {net} reaches no cell of the base")
 
     # Add each new clock gate ahead of loads that the base already has

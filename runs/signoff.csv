@@ -63,15 +63,15 @@ slice,timed_endpoints,22586
 slice,wire_length_um,87677.5
 slice_1_3,bench_cycles,35483
 slice_1_3,bench_pixels_per_cycle,3.973
-slice_1_3,cell_area_um2,2819.26
+slice_1_3,cell_area_um2,2819.52
 slice_1_3,core_area_um2,10479.8
 slice_1_3,die_area_um2,10953.4
 slice_1_3,excepted_endpoints,0
 slice_1_3,exceptions,2
-slice_1_3,hold_slack_ns,0.01067
+slice_1_3,hold_slack_ns,0.011181
 slice_1_3,period_ns,1.111
-slice_1_3,power_mw,12.8539
-slice_1_3,setup_slack_ns,0.046307
+slice_1_3,power_mw,12.855
+slice_1_3,setup_slack_ns,0.046297
 slice_1_3,synth_cells,12040
 slice_1_3,timed_endpoints,22594
-slice_1_3,wire_length_um,88500.3
+slice_1_3,wire_length_um,88451.7

@@ -47,6 +47,22 @@ csitx_1_2,setup_slack_ns,0.150493
 csitx_1_2,synth_cells,10862
 csitx_1_2,timed_endpoints,17734
 csitx_1_2,wire_length_um,127754
+csitx_1_3,bench_cycles,35483
+csitx_1_3,bench_pixels_per_cycle,3.973
+csitx_1_3,cell_area_um2,2814.7
+csitx_1_3,core_area_um2,52763.8
+csitx_1_3,die_area_um2,54938.3
+csitx_1_3,die_aspect,2.05594
+csitx_1_3,excepted_endpoints,676
+csitx_1_3,exceptions,20
+csitx_1_3,hold_slack_ns,0.003814
+csitx_1_3,max_delays_ns,1.111
+csitx_1_3,period_ns,1.111
+csitx_1_3,power_mw,55.4455
+csitx_1_3,setup_slack_ns,0.150493
+csitx_1_3,synth_cells,10884
+csitx_1_3,timed_endpoints,17734
+csitx_1_3,wire_length_um,127754
 slice,bench_cycles,35483
 slice,bench_pixels_per_cycle,3.973
 slice,cell_area_um2,2771.15

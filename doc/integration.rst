@@ -3,6 +3,11 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 1.3
+-----------
+
+Release 1.3 lowers the block's power on the workload from 89.65 mW to 55.45 mW and changes no function. Each slice SRAM is clocked through a clock gate enabled by its chip enable, by a functional ECO on release 1.0's routed slice, which also leaves spare cells in the slice. Take again the slice's GDS, netlist, Liberty views, SPEF and SDCs from ``build/release_1_3/handoff/slice``, and the top's GDS, which holds the new slices, Liberty views and SDCs from ``build/release_1_3/handoff/csitx`` (``make release13-handoff``). Both LEFs are unchanged, their size, pins and obstructions equal to release 1.0's slice and release 1.2's top, and ``make release13-report`` fails if they do not. The top's netlist and SPEF are release 1.2's. ``ID`` still reads 0x43535803, because the registers and their behaviour are unchanged. Pins, resets, test and scan chains are as in release 1.2.
+
 Release 1.2
 -----------
 
@@ -45,17 +50,17 @@ The three clocks are asynchronous to each other. Each enters at its edge through
      - Fast corner
      - Run
    * - ``clk_core``, to every flop and SRAM of both levels
-     - 348.6 ps
-     - 218.6 ps
-     - ``make release-flat-timing``
+     - 353.1 ps
+     - 218.8 ps
+     - ``make release13-flat-timing``
    * - ``clk_core``, to each slice's clock pin
      - 112.7 to 112.9 ps
      - 74.5 to 74.7 ps
-     - ``make release-flat-timing``
+     - ``make release13-flat-timing``
    * - ``clk_ppi``, mean arrival at its registers
      - 79 ps
      - 48 ps
-     - ``runs/release_1_1.rst`` (release 1.2 adds no register on this clock, and the frozen check holds its tree)
+     - ``runs/release_1_1.rst`` (releases 1.2 and 1.3 add no register on this clock, and the frozen check of release 1.2 holds its tree)
    * - ``clk_reg``, mean arrival at its registers
      - 90 ps
      - 52 ps
@@ -87,7 +92,7 @@ Each reset pin is asserted asynchronously and released through a synchronizer in
 Power
 -----
 
-The block draws VDD and VSS from a bump array on M9. The bump positions are listed in the sign-off configuration of the top level. Power is the sign-off command's figure on the testbench's workload at 1.111 ns. Each SRAM macro is counted at its Liberty power plus 1.2 mW, as the specification's limits count it, so power and IR drop are estimates on the high side.
+The block draws VDD and VSS from a bump array on M9. The bump positions are listed in the sign-off configuration of the top level. Power is the sign-off command's figure on the testbench's workload at 1.111 ns. Each SRAM macro is counted at its Liberty power plus 1.2 mW, as the specification's limits count it, so power and IR drop are estimates on the high side. From release 1.3 each SRAM sees a clock edge only in cycles that select it, which removed most of the clock energy that the kit's SRAM view charges on every edge.
 
 .. list-table::
    :header-rows: 1
@@ -98,15 +103,15 @@ The block draws VDD and VSS from a bump array on M9. The bump positions are list
      - Share of the 3% budget
      - Run
    * - slice, each of four
-     - 21.41 mW
-     - 0.39%
+     - 12.86 mW (21.41 mW in release 1.2)
+     - 0.27%
      - 1.0%
-     - ``runs/signoff_slice_3.rst``
+     - ``runs/release_1_3.rst``
    * - top, with its four slices
-     - 89.65 mW
-     - 0.88%
+     - 55.45 mW (89.65 mW in release 1.2)
+     - 0.53%
      - 2.0%
-     - ``runs/release_1_2.rst``
+     - ``runs/release_1_3.rst``
 
 Spare cells
 -----------
@@ -115,10 +120,14 @@ From release 1.2 the top holds spare cells for metal-only changes: 33 clusters o
 
 .. include:: spare_cells.rst
 
+From release 1.3 each slice holds spare cells of the same mix and kind: 21 clusters, seven each beside the registers of the context store, the coder and the packer, about 2.4% of the slice's cells with their tie cells. The spare flops hang on ungated ``clk_core`` leaves of the slice within about 4.3 um of a flop of the same leaf, and lie on no scan chain. ``build/release_1_3/slice/7_spares.csv`` lists each cell, and ``make slice-spare-trial`` shows the metal-only stage on the slice.
+
+.. include:: slice_spare_cells.rst
+
 Test
 ----
 
-In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The block has eleven chains, and no chain mixes clocks. A chain that holds an odd number of scan flops leaves its pattern inverted, because the scan flop has only an inverted output. In functional mode both test pins must be 0. The lengths below were traced in the netlists that are handed off, and a pattern was shifted through every chain (``make release-scan-shift``).
+In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at 10 ns. The block has eleven chains, and no chain mixes clocks. A chain that holds an odd number of scan flops leaves its pattern inverted, because the scan flop has only an inverted output. In functional mode both test pins must be 0. The lengths below were traced in the netlists that are handed off, and a pattern was shifted through every chain (``make release13-scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +160,7 @@ In shift mode you hold ``scan_en`` and ``scan_mode`` at 1 and run every clock at
 Hand-off views
 --------------
 
-``make release-handoff`` gathers release 1.2's views into ``build/release_1_2/handoff/slice`` and ``build/release_1_2/handoff/csitx`` (``make handoff`` gathers the frozen design's into ``build/handoff``), each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make release-flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
+``make release13-handoff`` gathers release 1.3's views into ``build/release_1_3/handoff/slice`` and ``build/release_1_3/handoff/csitx`` (``make release-handoff`` gathers release 1.2's into ``build/release_1_2/handoff`` and ``make handoff`` the frozen design's into ``build/handoff``), each with a manifest of sizes and checksums and a short README, and fails if a view is missing. ``make release13-flat-timing-handoff`` then times the block flat from those folders alone, and must give the same worst setup and hold as the build.
 
 .. list-table::
    :header-rows: 1

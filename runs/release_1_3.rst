@@ -147,10 +147,15 @@ Levers and attempts
      ``ICGx1_ASAP7_75t_R`` gave 382 ps of slew on the SRAM's clock pin against the 320 ps limit, and hung on the
      leaf it cost 249 hold violations on the SRAM inputs (worst -89 ps at the slow corner) and 1,488 repair cells.
    * The spare stage adds 336 cells in 21 clusters, seven each by the context store, the coder and the packer.
-   * The gated clock arrives a little later at the fast corner, and fast hold fell from 8.5 to 6.6 ps in the flow's
-     timing. The ECO rounds repair hold up to 9 ps (235 cells added, 31 resized), which leaves 12.3 ps.
+   * The gated clock arrives a little later at the fast corner, and fast hold fell from 8.5 to 6.7 ps in the flow's
+     timing. The ECO rounds repair hold up to 9 ps (239 cells added, 30 resized), which leaves 12.3 ps.
+   * The first build tied the gates' test enables to the ``scan_mode`` port net itself. The slice's Liberty view
+     then gave that pin 36.5 fF and the gate's 160 ps transition limit, and the top's sign-off failed slew at
+     ``u_slice0`` to ``u_slice3/scan_mode`` (236 ps). The test enable now comes from another clock gate's pin,
+     behind the slice's own buffering, and no pin of the slice's slow view differs from release 1.0's by more than
+     0.5 fF or 5 ps.
 
-   The slice's figure fell from 21.407 to 12.854 mW, the SRAMs' internal power from 9.69 to 1.15 mW.
+   The slice's figure fell from 21.407 to 12.855 mW, the SRAMs' internal power from 9.69 to 1.15 mW.
 
 2. **Sizes and thresholds by slack (tried, not taken).** A trial ECO round on the slice after the spares gave slack
    away with the router's power recovery, keeping 15 ps of setup in the flow's timing: it resized 1,333 cells for
@@ -180,27 +185,57 @@ Before and after
      - 3.785
    * - combinational
      - 1.043
-     - 1.067
+     - 1.068
    * - SRAMs (of which fixed)
      - 15.021 (4.800)
      - 6.471 (4.800)
    * - internal / switching / leakage
      - 14.161 / 1.916 / 0.531
-     - 5.639 / 1.884 / 0.531
+     - 5.639 / 1.885 / 0.531
    * - power
      - 21.407
-     - 12.854
+     - 12.855
    * - setup / hold in sign-off
      - +47.5 / +8.4 ps
-     - +46.3 / +10.7 ps
+     - +46.3 / +11.2 ps
    * - cells placed, SLVT share
      - 13,595, 4.4%
-     - 14,166, 4.2%
+     - 14,170, 4.2%
    * - cell area
      - 2,771 um2
-     - 2,819 um2
+     - 2,820 um2
+   * - static IR drop
+     - 0.39%
+     - 0.27%
 
-@TOP_TABLE@
+.. list-table:: Top (mW), sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - spine: clock network / sequential / combinational
+     - 0.992 / 2.216 / 0.818
+     - 0.992 / 2.216 / 0.818
+   * - four slices, each with its own run's figure
+     - 85.628
+     - 51.420
+   * - power
+     - 89.654
+     - 55.445
+   * - setup / hold in sign-off
+     - +150.5 / +3.8 ps
+     - +150.5 / +3.8 ps
+   * - cells placed in the spine, SLVT share
+     - 17,473, 3.2%
+     - 17,473, 3.2%
+   * - static IR drop
+     - 0.88%
+     - 0.53%
+
+The top's figure is 38.2% below release 1.2's, against the target of 10%. Its DEF, netlist and SPEF are release
+1.2's byte for byte (``make release13-report``: no cell added, removed, resized or moved), and its sign-off timing
+with the new slice views equals release 1.2's.
 
 The slice's clock network fell by 0.05 mW with the four leaf buffers removed, and the sequential and combinational
 power rose by 0.02 mW each with the hold cells and the spare flops on their leaves. In the slice's breakdown the
@@ -210,12 +245,69 @@ SRAM macros now take 50% (6.47 mW, 4.8 of it fixed), the running length sum 17.5
 Floors
 ------
 
-@FLOORS@
+Every floor is judged where release 1.2 was, on the final layouts (``make release13-flat-timing``, the sign-off
+runs, ``make release13-check-targets``, ``make release13-budget-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floor
+     - Release 1.2
+     - Release 1.3
+   * - setup, flat (func, slow), at least +10 ps
+     - +29.3 ps
+     - +28.1 ps
+   * - setup in sign-off, slice / top, at least +10 ps
+     - +47.5 / +150.5 ps
+     - +46.3 / +150.5 ps
+   * - hold, flat func slow / fast, no more than 1 ps below release 1.2
+     - +27.1 / +8.5 ps
+     - +33.7 / +11.4 ps
+   * - hold, flat shift slow / fast
+     - +25.7 / +4.1 ps
+     - +25.7 / +4.1 ps
+   * - hold in sign-off, slice / top
+     - +8.4 / +3.8 ps
+     - +11.2 / +3.8 ps
+   * - insertion to every flop and SRAM, at most 600 ps
+     - 348.6 ps slow, 218.6 ps fast
+     - 353.1 ps slow, 218.8 ps fast
+   * - insertion to each slice pin, at most 143 ps
+     - 112.7 to 112.9 ps slow
+     - 112.7 to 112.9 ps slow
+   * - slice pin to its latest flop or SRAM, at most 250 ps
+     - 235.6 ps slow
+     - 240.2 ps slow (the FIFO SRAM's gated clock)
+   * - core skew, at most 100 ps
+     - 39.1 ps slow, 25.7 ps fast
+     - 43.6 ps slow, 25.9 ps fast
+   * - SLVT share, slice / top / assembled
+     - 4.4% / 3.2% / 4.1%
+     - 4.2% / 3.2% / 4.0%
+   * - static IR drop, slice / top (shares 1.0% / 2.0%)
+     - 0.39% / 0.88%
+     - 0.27% / 0.53%
+   * - throughput on the workload
+     - 3.973 pixels per cycle
+     - 3.973 pixels per cycle
+   * - budget table with ``constraints/slice.sdc``, unchanged
+     - every instance non-negative
+     - every instance non-negative
+   * - slice and top LEF
+     - as released
+     - equal to release 1.0's and release 1.2's
+
+The bench is release 1.2's, held by ``signoff lock``. Its twelve runs, the four-state run (RTL and both netlists,
+4,447 checks, no unknown) and the scan shift (eleven chains, the slices' 2,682 and 2,683 long as before) pass.
+Coverage is 99.54% of lines and 99.47% of branches at the slice (release 1.0: 99.5% and 99.5%) and 98.98% and
+97.38% at the top, as in release 1.2. Mutants are caught 28 of 30 and 19 of 20 at both levels, with the same
+survivors. Both ECO netlists are proved equal to release 1.3's RTL (the slice in 8.8 s, the top in 12.3 s), and the
+reset-crossing check passes on the top's synthesized and routed netlists with the new slice views.
 
 Spare cells and the metal-only trial
 ------------------------------------
 
-The slice's spares are 273 gates and flops and 63 tie cells in 21 clusters, 2.4% of the slice's 14,166 cells: per
+The slice's spares are 273 gates and flops and 63 tie cells in 21 clusters, 2.4% of the slice's 14,170 cells: per
 cluster three inverters, two buffers, two NAND2, two NOR2, an AOI21, an OAI21, an AO22 for the kit's missing
 multiplexer and a plain flop. The clusters lie by the registers of the context store, the coder and the packer, seven
 each, on free sites found by query, and each spare flop is on an ungated ``clk_core`` leaf within 4.3 um of a flop
@@ -224,19 +316,64 @@ is generated from the stage's list.
 
 ``make slice-spare-trial`` ran ``flow/scripts/eco_metal.tcl`` on the released slice: two spare inverters of the coder's
 cluster were put in series on the coder's frame-start register output (``_05346_``), with every cell and the fill held
-(40,991 cells in place, no routing violation). The sign-off command's frozen check with ``keep = ["base_layers"]``
+(40,992 cells in place, no routing violation). The sign-off command's frozen check with ``keep = ["base_layers"]``
 passed on the result and failed on a copy with one inverter moved by one site::
 
-  PASS  frozen       1 of 1 items passed, 79 s
-  FAIL  frozen       0 of 1 items passed, 73 s
+  PASS  frozen       1 of 1 items passed, 66 s
+  FAIL  frozen       0 of 1 items passed, 62 s
           fail base_layers: 2 changes: _12281_ (INVx1_ASAP7_75t_R gone from 38.286 143.91 R180), _12281_ (INVx1_ASAP7_75t_R new at 38.34 143.91 R180)
 
 The trial is not released.
 
+The reading left open in release 1.2
+------------------------------------
+
+The last change of release 1.2, ``u_restart.core_reset_registered``, was read by a reviewer who had no part in it,
+given only the interface specification, the specification and the change's RTL diff. The reading modelled every
+case of the seven flops that sample the core reset taking it at E1 or an edge late, for each release edge (512
+cases each): the old logic released the slices or dropped the restart's request before ``hold`` in 192, the new
+logic in none. It found no fault. Its seven findings are in ``doc/design_review.rst`` (Release 1.2 review, third
+reading): four corrections of the specification, which are made, a conditional weakness that the netlists rule out
+(the register and the synchronizer's first stage are three separate flops in both routed netlists), and the missing
+minimum low time of the reset pins, which stands in the README's open list for a functional release.
+
 Sign-off
 --------
 
-@SIGNOFF@
+Both levels were first run with ``--record``, which wrote their figures to ``runs/signoff.csv``, and then with
+``--release``, which compares them and fails on any open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/slice_1_3.toml --record -j 8``
+     - ``SIGNOFF PASS slice_1_3: 29 passed``, 14 figures written
+   * - ``signoff run signoff/csitx_1_3.toml --record -j 10``
+     - ``SIGNOFF PASS csitx_1_3: 29 passed``, 16 figures written
+   * - ``signoff run signoff/slice_1_3.toml --release -j 6``
+     - ``SIGNOFF PASS slice_1_3: 30 passed``, record 16 of 16
+   * - ``signoff run signoff/csitx_1_3.toml --release -j 8``
+     - ``SIGNOFF PASS csitx_1_3: 30 passed``, record 18 of 18, levels 1 of 1
+
+Lines from the top's release run::
+
+  PASS  power        5 of 5 items passed, 545 s
+          note: each csitx_slice counts with the 12.86 mW of its own run
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_pixels_per_cycle=3.973 ... power_mw=55.445 period_ns=1.111 setup_slack_ns=0.15049 hold_slack_ns=0.003814 ...
+  SIGNOFF PASS csitx_1_3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's frozen check is not applicable because its configuration has no ``[frozen]`` table: a first run with one
+ended ``frozen.start is the final layout itself``, since the top is release 1.2's layout unchanged. A first run of
+the top with the first slice build failed ``electrical`` on the slew at ``u_slice*/scan_mode`` (item 1 above),
+and the slice was built again before the runs in this table. The project's own checks on the final layouts are
+those of ``make signoff``: the equivalence of both ECO netlists, the change reports and their broken case, flat
+timing, the hand-off and flat timing on it, the budget table, scan shift, the four-state run, the targets, the
+reset-domain crossings on release 1.3 and release 1.1, the power breakdown of both runs and its broken cases; each
+passed.
 
 What was not run or not checked
 -------------------------------

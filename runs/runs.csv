@@ -50,5 +50,8 @@ record_csitx_1_2,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--record on releas
 release_slice_1_2,slice,sign-off,0.0475,0.000,0.0084,0,0,2771,"--release for release 1.2, release 1.0's slice from make base: SIGNOFF PASS with 29 checks"
 release_csitx_1_2,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--release for release 1.2: SIGNOFF PASS with 31 checks, record 18 of 18"
 make_signoff_4,both,sign-off,0.0293,0.000,0.0041,0,0,,"fresh clone of 8e4aa14 (release 1.2): 16 passed, 0 failed in 58.4 min; figures as the README"
+eco_slice_1_3,slice,ECO,0.0402,0.000,0.0123,0,0,,"release 1.3 on the routed slice of 1.0: 4 SRAM clock gates, 4 leaf buffers removed, 336 spare and tie cells, 239 hold cells; flow timing"
 record_slice_1_3,slice,sign-off,0.0463,0.000,0.0112,0,0,2820,"--record on release 1.3's slice (test enables from an existing gate): SIGNOFF PASS with 29 checks, 14 figures written; power 12.855 mW"
 record_csitx_1_3,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--record on release 1.3: SIGNOFF PASS with 29 checks, 16 figures written; power 55.445 mW with four slices of 12.855 mW"
+release_slice_1_3,slice,sign-off,0.0463,0.000,0.0112,0,0,2820,"--release for release 1.3: SIGNOFF PASS with 30 checks, record 16 of 16"
+release_csitx_1_3,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--release for release 1.3: SIGNOFF PASS with 30 checks, record 18 of 18; power 55.445 mW"

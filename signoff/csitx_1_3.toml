@@ -11,11 +11,9 @@ def = "build/release_1_3/eco/7_eco.def"
 gds = "build/release_1_3/eco/7_eco.gds"
 
 # Release 1.2's routed top
-# Outline, pins and pin order stay as released, so the top's abstract is unchanged for integration.
-[frozen]
-start = "build/base_1_2/build/release_1_2/eco/7_eco.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "netlist", "placement"]
-reason = "release 1.3 changes the slice alone, whose abstract is unchanged, so the top keeps release 1.2's cells, places and tree"
+# There is no [frozen] table. The top's layout is release 1.2's routed top unchanged, the same DEF byte for byte, and
+# the frozen check refuses a start that equals the final layout. make release13-report compares the two DEFs and the
+# two LEFs instead.
 
 # Modes
 [[mode]]

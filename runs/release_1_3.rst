@@ -375,6 +375,13 @@ timing, the hand-off and flat timing on it, the budget table, scan shift, the fo
 reset-domain crossings on release 1.3 and release 1.1, the power breakdown of both runs and its broken cases; each
 passed.
 
+Each new check was seen to fail once on a bad input. The power breakdown fails on the four broken copies of its
+cases. The change report fails on a copy of the slice with one cell moved by one site (``make
+test-release13-report``: ``MISS  cell _12281_ moved``). ``make check-release13-patch`` with a copy of the
+committed netlist patch whose gate master was edited ended ``release 1.3 patch: FAIL, eco/release_1_3_netlist.tcl
+differs from the one generated now``, and ``make release13-sources`` with a copy of the RTL patch that also
+touched ``tb/README.rst`` ended ``release 1.3: FAIL, the patch touches the bench``.
+
 What was not run or not checked
 -------------------------------
 

@@ -39,10 +39,12 @@ function-csitx-1-3: release13-sources
 
 # Continuous integration
 # Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The bench
-# runs on release 1.3's sources at both levels; the frozen ones are release 1.0's (make function-slice and
+# runs on release 1.3's sources at the top, whose coverage and mutants span the slice's RTL too. The slice's own
+# function checks on them (make function-slice-1-3) take another eight minutes, which would take CI past 20, and run
+# in make signoff with the slice's sign-off. The frozen sources are release 1.0's (make function-slice and
 # function-csitx run them).
 CI_WORK = $(CI_DIR)/work
-CI_STAGES = model-test function-slice-1-3 function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
+CI_STAGES = model-test function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan
 ci:
 	@mkdir -p $(CI_DIR)/logs

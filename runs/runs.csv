@@ -55,3 +55,4 @@ record_slice_1_3,slice,sign-off,0.0463,0.000,0.0112,0,0,2820,"--record on releas
 record_csitx_1_3,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--record on release 1.3: SIGNOFF PASS with 29 checks, 16 figures written; power 55.445 mW with four slices of 12.855 mW"
 release_slice_1_3,slice,sign-off,0.0463,0.000,0.0112,0,0,2820,"--release for release 1.3: SIGNOFF PASS with 30 checks, record 16 of 16"
 release_csitx_1_3,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--release for release 1.3: SIGNOFF PASS with 30 checks, record 18 of 18; power 55.445 mW"
+make_signoff_5,both,sign-off,0.0281,0.000,0.0041,0,0,,"fresh clone of b6f4de9 (release 1.3): 17 passed, 0 failed in 78.6 min; figures as the README"

@@ -1021,3 +1021,16 @@ doc/images/slice_1_3.png: $(SLICE13_ECO)/7_eco.def $(PROJECT_DIR)/flow/scripts/p
 $(SLICE13_ECO)/7_spares.csv: $(SLICE13_ECO)/7_spares.odb ;
 doc/slice_spare_cells.rst: $(SLICE13_ECO)/7_spares.csv scripts/spare_table.py
 	python3 scripts/spare_table.py $< $@
+
+# Compact derivative
+# Release 1.3's sources laid out again at both levels in the outline of flow/compact.mk, in a build folder of its
+# own. make compact-TARGET runs any target of the flow there, such as compact-place-slice.
+COMPACT_DIR = $(BUILD_DIR)/compact
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) DERIVATIVE=compact THREADS=$(THREADS) \
+  SLICE_FILES="$(RELEASE13_SLICE_FILES)" CSITX_FILES="$(RELEASE13_FILES)"
+.PHONY: compact
+compact: release13-sources
+	$(COMPACT_MAKE) eco-slice views-slice-eco eco-csitx $(COMPACT_DIR)/csitx/eco/csitx.lef views-csitx
+
+compact-%: release13-sources
+	$(COMPACT_MAKE) $*

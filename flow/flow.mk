@@ -30,6 +30,14 @@ CHECK_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef as
 # DFFHQx4 has no scan twin, scan flops are swapped in by script, and the rest are the kit's usual bars.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL* DFFASRHQN*
 
+# Derivative
+# DERIVATIVE=name lays the design out with the settings of flow/name.mk on top of the released ones.
+DERIVATIVE ?=
+DERIVATIVE_MK = $(if $(DERIVATIVE),$(PROJECT_DIR)/flow/$(DERIVATIVE).mk)
+ifneq ($(DERIVATIVE),)
+include $(DERIVATIVE_MK)
+endif
+
 # Write a stamp only when its content changes
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched.
 define write_stamp
@@ -68,7 +76,7 @@ $(1)_RESULTS = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 $(1)_ORFS = cd $(BUILD_DIR)/$(1) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) FLOW_VARIANT=base \
   PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) FLOW_SDC=$(BUILD_DIR)/$(1)/layout.sdc OPENROAD_EXE=$(OPENROAD_EXE) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(4)
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(if $(DERIVATIVE),DERIVATIVE=$(DERIVATIVE)) $(4)
 
 $(BUILD_DIR)/$(1)/layout.sdc: $(2)
 	@mkdir -p $$(dir $$@)
@@ -76,8 +84,8 @@ $(BUILD_DIR)/$(1)/layout.sdc: $(2)
 
 $(BUILD_DIR)/$(1)/stamps/floorplan: $(BUILD_DIR)/$(1)/synth.v $(BUILD_DIR)/$(1)/layout.sdc \
   $(PROJECT_DIR)/flow/common.mk $(PROJECT_DIR)/flow/scripts/set_rc.tcl $(PROJECT_DIR)/flow/$(1)/config.mk \
-  $(PROJECT_DIR)/flow/$(1)/floorplan.mk $(3) FORCE
-	$$(call write_stamp,$(4))
+  $(PROJECT_DIR)/flow/$(1)/floorplan.mk $(DERIVATIVE_MK) $(3) FORCE
+	$$(call write_stamp,$(DERIVATIVE) $(4))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/$(1)/stamps/floorplan
 	@mkdir -p $$(dir $$@)
@@ -151,9 +159,12 @@ $(eval $(call layout_rules,slice,$(SLICE_SDC),$(SLICE_HOOKS),$(SLICE_FLOW_ARGS),
 # Top
 # The slice is a black box for synthesis, timed by its slow view, and a hardened block for layout.
 CSITX_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,csitx/floorplan.tcl csitx/macros.tcl csitx/pdn.tcl csitx/bumps.tcl csitx/final.tcl scripts/scan_swap.tcl)
-SLICE_VIEWS = $(slice_RESULTS)
+# With VIEWS_AFTER_ECO=1 the top reads the slice's views of its layout after the spare and ECO stages.
+VIEWS_AFTER_ECO ?=
+SLICE_VIEWS = $(if $(VIEWS_AFTER_ECO),$(BUILD_DIR)/slice/views,$(slice_RESULTS))
+CSITX_CHECK_SIGNOFF ?= $(PROJECT_DIR)/signoff/csitx.toml
 $(eval $(call synthesis_rules,csitx,csitx,$(CSITX_FILES),$(CSITX_SDC),csitx_slice,$(SLICE_VIEWS)/csitx_slice_slow.lib))
-$(eval $(call layout_rules,csitx,$(CSITX_SDC),$(CSITX_HOOKS) $(SLICE_VIEWS)/csitx_slice.lef,$(CSITX_FLOW_ARGS),csitx,$(SLICE_VIEWS)/csitx_slice.lef,--signoff $(PROJECT_DIR)/signoff/csitx.toml))
+$(eval $(call layout_rules,csitx,$(CSITX_SDC),$(CSITX_HOOKS) $(SLICE_VIEWS)/csitx_slice.lef,$(CSITX_FLOW_ARGS) $(if $(VIEWS_AFTER_ECO),SLICE_VIEWS=$(SLICE_VIEWS)),csitx,$(SLICE_VIEWS)/csitx_slice.lef,--signoff $(CSITX_CHECK_SIGNOFF)))
 
 # Both levels
 .PHONY: layout
@@ -163,18 +174,32 @@ layout: final-slice views-slice final-csitx
 # Arguments: level, GDS of the blocks it holds
 # The stock GDS merge reads 6_final.def in its results folder, and its technology file finds the LEFs relative
 # to that folder, so the ECO's DEF is streamed from a folder of its own under that name.
+# A level whose SPARES_<level> is set (to the spare stage's settings) gets its spare cells on the routed layout
+# first, and the ECO rounds start from there.
 ECO_ROUNDS ?= 3
 define eco_rules
 $(1)_ECO = $(BUILD_DIR)/$(1)/eco
+$(1)_ECO_START = $(if $(SPARES_$(1)),$(BUILD_DIR)/$(1)/eco/7_spares,$$($(1)_RESULTS)/6_final)
 
-$$($(1)_ECO)/7_eco.odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.spef $(PROJECT_DIR)/flow/scripts/eco.tcl
+$$($(1)_ECO)/7_spares.odb: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/eco_spares.tcl
+	@mkdir -p $$($(1)_ECO)
+	@echo "spares: $(1), log in $$($(1)_ECO)/7_spares.log"
+	@$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_spares.tcl RUN_LOG_NAME_STEM=7_spares \
+	  LOG_DIR=$$($(1)_ECO) REPORTS_DIR=$$($(1)_ECO) OBJECTS_DIR=$$($(1)_ECO)/objects ECO_DIR=$$($(1)_ECO) \
+	  SPARES_BASE_DB=$$($(1)_RESULTS)/6_final.odb $(SPARES_$(1)) > /dev/null \
+	  || { tail -30 $$($(1)_ECO)/7_spares.log; exit 1; }
+	@grep "^spares:" $$($(1)_ECO)/7_spares.log
+
+$$($(1)_ECO)/7_spares.spef $$($(1)_ECO)/7_spares.csv: $$($(1)_ECO)/7_spares.odb ;
+
+$$($(1)_ECO)/7_eco.odb: $$($(1)_ECO_START).odb $$($(1)_ECO_START).spef $(PROJECT_DIR)/flow/scripts/eco.tcl
 	@mkdir -p $$($(1)_ECO)
 	@echo "eco: $(1), log in $$($(1)_ECO)/7_eco.log"
 	@begin=$$$$(date +%s); \
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  LOG_DIR=$$($(1)_ECO) REPORTS_DIR=$$($(1)_ECO) OBJECTS_DIR=$$($(1)_ECO)/objects \
-	  ECO_DIR=$$($(1)_ECO) ECO_DB=$$($(1)_RESULTS)/6_final.odb ECO_SPEF=$$($(1)_RESULTS)/6_final.spef \
-	  ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
+	  ECO_DIR=$$($(1)_ECO) ECO_DB=$$($(1)_ECO_START).odb ECO_SPEF=$$($(1)_ECO_START).spef \
+	  ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_ARGS_$(1)) > /dev/null \
 	  || { tail -30 $$($(1)_ECO)/7_eco.log; exit 1; }; \
 	grep "^eco:" $$($(1)_ECO)/7_eco.log; \
 	echo "eco: $(1) took $$$$(($$$$(date +%s) - begin)) s"
@@ -194,6 +219,24 @@ endef
 
 $(eval $(call eco_rules,slice,))
 $(eval $(call eco_rules,csitx,$(slice_ECO)/7_eco.gds))
+$(slice_ECO)/7_eco.v $(slice_ECO)/7_eco.def $(slice_ECO)/7_eco.spef: $(slice_ECO)/7_eco.odb ;
+$(csitx_ECO)/7_eco.v $(csitx_ECO)/7_eco.def $(csitx_ECO)/7_eco.spef: $(csitx_ECO)/7_eco.odb ;
+
+# Slice views after the ECO rounds, one corner a session
+ifneq ($(VIEWS_AFTER_ECO),)
+$(SLICE_VIEWS)/csitx_slice.lef $(SLICE_VIEWS)/csitx_slice_slow.lib $(SLICE_VIEWS)/csitx_slice_typ.lib \
+  $(SLICE_VIEWS)/csitx_slice_fast.lib &: $(slice_ECO)/7_eco.odb $(slice_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
+	rm -rf $(SLICE_VIEWS)
+	mkdir -p $(SLICE_VIEWS)
+	cp $(slice_ECO)/7_eco.odb $(slice_ECO)/7_eco.spef $(SLICE_VIEWS)/
+	for corner in slow typ fast; do \
+	  $(slice_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RESULTS_DIR=$(SLICE_VIEWS) LOG_DIR=$(SLICE_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
+	done
+
+.PHONY: views-slice-eco
+views-slice-eco: $(SLICE_VIEWS)/csitx_slice.lef
+endif
 
 # Abstract of the top
 $(csitx_ECO)/csitx.lef: $(csitx_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write_lef.tcl
@@ -265,7 +308,7 @@ HANDOFF_NOTE_SPEF = The kit has one set of extraction rules, so the slow and fas
 # Sources of the views
 # A release that reuses the slice of an earlier one names other folders here.
 HANDOFF_SLICE_ECO ?= $(slice_ECO)
-HANDOFF_SLICE_VIEWS ?= $(slice_RESULTS)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_TOP_ECO ?= $(csitx_ECO)
 HANDOFF_TOP_VIEWS ?= $(csitx_RESULTS)
 
@@ -301,10 +344,13 @@ handoff: $(HANDOFF_SLICE_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/7_eco.gds $(HANDOFF_T
 
 # Targets that sign-off does not measure
 # They are read from the layouts after the ECO rounds, which are the ones handed off.
-TARGET_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(slice_RESULTS)/csitx_slice.lef
+TARGET_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(SLICE_VIEWS)/csitx_slice.lef
+TARGET_SLICE_LIMITS ?= $(PROJECT_DIR)/signoff/slice.limits.toml
+TARGET_TOP_LIMITS ?= $(PROJECT_DIR)/signoff/csitx.limits.toml
+TARGET_ARGS ?=
 check_targets = python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(slice_ECO)/7_eco.def \
   --slice-netlist $(slice_ECO)/7_eco.v --top-def $(1) --top-netlist $(csitx_ECO)/7_eco.v --lef $(TARGET_LEFS) \
-  --slice-limits $(PROJECT_DIR)/signoff/slice.limits.toml --top-limits $(PROJECT_DIR)/signoff/csitx.limits.toml
+  --slice-limits $(TARGET_SLICE_LIMITS) --top-limits $(TARGET_TOP_LIMITS) $(TARGET_ARGS)
 .PHONY: check-targets test-check-targets
 check-targets: $(slice_ECO)/7_eco.odb $(csitx_ECO)/7_eco.odb
 	$(call check_targets,$(csitx_ECO)/7_eco.def)

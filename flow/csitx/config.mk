@@ -18,3 +18,9 @@ include $(PROJECT_DIR)/flow/csitx/floorplan.mk
 include $(PROJECT_DIR)/flow/csitx/place.mk
 include $(PROJECT_DIR)/flow/csitx/cts.mk
 include $(PROJECT_DIR)/flow/csitx/route.mk
+
+# Derivative settings
+# A derivative of the design (DERIVATIVE=name) replaces some of the settings above from flow/name.mk.
+ifneq ($(DERIVATIVE),)
+include $(PROJECT_DIR)/flow/$(DERIVATIVE).mk
+endif

@@ -10,3 +10,9 @@ include $(PROJECT_DIR)/flow/slice/floorplan.mk
 include $(PROJECT_DIR)/flow/slice/place.mk
 include $(PROJECT_DIR)/flow/slice/cts.mk
 include $(PROJECT_DIR)/flow/slice/route.mk
+
+# Derivative settings
+# A derivative of the design (DERIVATIVE=name) replaces some of the settings above from flow/name.mk.
+ifneq ($(DERIVATIVE),)
+include $(PROJECT_DIR)/flow/$(DERIVATIVE).mk
+endif

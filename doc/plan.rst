@@ -587,3 +587,105 @@ Budgets
      - at most 35% of cells
 
 The partition constraint set is one SDC for all four slices. It sets the clock latency at the slice's clock pin to the top's insertion, the uncertainty, and port budgets that give 60% of the period outside the slice and 40% inside. It is rebudgeted once from flat timing of the assembled block with extracted parasitics of both levels, and a table records each port's budget against its worst flat slack in each instance, before and after.
+
+Compact derivative
+------------------
+
+The compact derivative is the same design in 15% less area. Its RTL is release 1.3's, with the same function, clocks, ports and targets, and both levels are laid out again by the released scripts with the settings of ``flow/compact.mk``. Release 1.3 keeps its own outline and stays buildable beside it. The derivative's area goals are at most 9,000 um2 for the slice and 46,700 um2 for the assembled block, with the block's height between 1.9 and 2.2 times its width.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The outline follows from release 1.3's routed slice, which holds 2,872 um2 of standard cells (2,716 um2 of logic and spare cells, 49 um2 of clock tree, 55 um2 of hold buffers and 53 um2 of taps) and 2,809 um2 of SRAMs, 5,681 um2 in all. At 65% of the slice's area these need 8,740 um2.
+
+The height is set by the column of line buffers. Three SRAMs of 42.0 um with the released gaps of 1.62 um take 129.24 um, and the rows keep 1.08 um from each edge, so the column fits any slice of 131.40 um or more. The slice is 497 rows tall (134.19 um, 2.79 um over the column) and 1,240 sites wide (66.96 um), which gives 8,985 um2. Its core is 64.80 x 132.03 um (8,555 um2), so the released cells fill 66.4% of it.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Release 1.3
+     - Compact
+   * - height
+     - the line-buffer column (3 x 42.0 + 2 x 1.62 um) and two 1.08 um margins, rounded up to whole rows, plus the room that the block's area leaves
+     - 146.88 um
+     - 134.19 um
+   * - width
+     - what the area goal leaves at that height, in whole sites
+     - 74.574 um
+     - 66.96 um
+   * - area
+     - width times height
+     - 10,953 um2
+     - 8,985 um2
+   * - utilization
+     - cells, taps and SRAMs over the core
+     - 53%
+     - 66%
+
+A wider and shorter slice, with the third line buffer moved beside the FIFO, is needed only below 131.4 um of height. It would put a line buffer between the packer and the FIFO, so it was not taken.
+
+SRAMs in the slice
+~~~~~~~~~~~~~~~~~~
+
+The SRAMs keep the released arrangement, because the data flow is unchanged. The line buffers stand in one column on the east (outer) edge, R0, with their pins facing west into the logic, since the line buffer unit reads and writes all three in every cycle and the predictor takes the two previous rows from them. The FIFO stands R0 at the north end, 18 um in from the spine-facing edge, so that the packer writes it from the logic below and its read data leaves through the segment port above it. Rows stop 2 um short of every SRAM, and a soft keep-out of 4 um in front of each SRAM's pins keeps global placement out of the pin channel.
+
+Across the slice this leaves, from west to east, a strip of 16 um of rows beside the spine-facing edge, the FIFO (16.72 um) over the north 42 um, a strip of 9.36 um of rows between the FIFO's halo and the column's, and the column (16.72 um). Below the FIFO the logic spans 46.08 um from the west rows to the column's halo over 90 um of height. Every row segment gets tap cells at both of its ends, because the kit's end cap is its tap cell, so the narrow strip is tapped too.
+
+Pins
+~~~~
+
+Every slice port faces the spine, as in release 1.0. The segment port (107 pins) lies on the north edge on M5, from 1.0 um beside the spine-facing corner, at every sixth M5 track clear of the M5 straps, and ends 36.2 um from that corner, so it fits the narrower edge unchanged. The other 65 ports lie on the spine-facing (west) edge on M4, from south to north scan, rate control, pixels, reset and clock, now at a pitch of 1.584 um (release 1.3: 1.728 um). Placing every port on the central (west) edge instead would bring the segment port to the central channel, where release 1.0's top overflowed at the mouth of the band, so the north edge stays.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Release 1.3
+     - Compact
+   * - width
+     - two slices, the 10 um central channel and a 2.16 um margin on each side
+     - 163.468 um
+     - 148.24 um
+   * - height
+     - two slices, the 10 um channel between the rows, the north band and a 2.16 um margin at each end
+     - 336.08 um
+     - 313.70 um
+   * - north band
+     - as dense as the released band
+     - 28 um
+     - 31 um
+   * - area
+     - width times height
+     - 54,938 um2
+     - 46,503 um2
+   * - aspect
+     - height over width
+     - 2.06
+     - 2.12
+
+The released band held 1,938 um2 of cells in 4,459 um2 (43.5%). The compact band is 15.2 um narrower, so it is 3 um taller: 143.92 x 31 um (4,462 um2) then holds the same cells at 43.4%. The spine as a whole holds 2,898 um2 of cells in release 1.3 (logic and spares 2,699, clock tree 36, hold buffers 80, taps 83), which fill 32.4% of the core beside the slices and 33.8% in the compact top (8,584 um2).
+
+Both channels stay at most 10 um. The channels carry the same nets as in release 1.3, since the netlist is the same and the segment ports keep their place against the channel between the rows. The free tracks across a channel depend on its width alone, so the busiest line across the central channel, just above the crossing, keeps 603 free tracks for its 372 nets. M7 over the slices, which the top may use, is 10% shorter in each direction.
+
+Power grid
+~~~~~~~~~~
+
+Both levels keep the released grid. In the slice, M1 and M2 rails follow the rows at 0.54 um, pairs of M5 straps (0.12 um) and M6 straps (0.288 um) run at a 5.4 um pitch, and the M6 straps are the slice's supply pins. In the top, M7 straps run at 10.8 um in the channels and the band and at 5.4 um over the slices, M8 straps (1.6 um) at 10 um, and M9 straps (1.6 um) at the 40 um bump pitch, VDD and VSS half a pitch apart, with 16 um pads.
+
+The drop shares stay 1.0% for the slice and 2.0% for the top, from the 3% of each rail. The slice's current is the same in 18% less area, so its density rises by a factor of 1.22 over the same grid, and release 1.3's 0.27% becomes about 0.33%. The top has 52 bumps where release 1.3 has 64 (24 on VDD and 28 on VSS), so each bump carries about 23% more current, and release 1.3's 0.53% becomes about 0.65%. Both stay well inside their shares.
+
+Clock
+~~~~~
+
+``clk_core`` enters at the centre of the south edge and runs up the central channel to the four slice clock pins, which lie at the north end of each slice's spine-facing edge beside the channel between the rows. The entry is 134 um below the lower slices' clock pins (release 1.3: 147 um), and every slice pin stays at the same distance from it as the other three within a channel's width. The partition constraints assume 143 ps of insertion at the slice pins (release 1.3 measured 112.7 to 112.9 ps). Inside the slice the farthest flop or SRAM is at most 66 um across and 133 um along the slice from its clock pin, against 75 and 145 um in release 1.3, so release 1.3's 240 ps from the slice pin to its latest SRAM is an upper bound. Insertion across both levels then stays about 400 ps, under the 600 ps cap.
+
+Port budgets and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The released partition constraints (``constraints/slice.sdc``) are tried unchanged first, with a budget table from the derivative's flat timing on all four instances. If every port's worst flat slack is non-negative in every instance, the set holds for the derivative. Otherwise the derivative gets a set of its own, rebudgeted once from its flat timing, and the released set stays as it is. Spare cells are placed as in releases 1.2 and 1.3: 2% of the slice's cells by the context store, the coder and the packer, and 2.5% of the top's in the band and the channels, each level's on its routed layout ahead of its ECO rounds.

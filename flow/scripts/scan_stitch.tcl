@@ -92,11 +92,29 @@ proc pin_net {iterm name} {
 }
 
 # Drive a scan_out port from a net
-# The RTL ties scan_out low, so the tie cell goes with its old net.
+# The RTL ties scan_out low, so the tie cell goes with its old net. Where the net also feeds logic, the port gets
+# a buffer of its own beside the driver, since the placement's port buffering can leave such a port out.
 proc drive_port {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
+  set driver ""
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+  }
+  if {$loads > 0 && $driver ne ""} {
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    set label [string map {[ _ ] ""} $name]
+    set buffer [odb::dbInst_create $block $master "${label}_buffer"]
+    set output [odb::dbNet_create $block "${label}_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
   $bterm connect $net
   if {$old eq "NULL" || $old eq $net} return
   foreach pin [$old getITerms] {
@@ -166,3 +184,6 @@ foreach entry [expr {[info exists ::env(SCAN_BLOCKS)] ? $::env(SCAN_BLOCKS) : ""
   drive_port "scan_out\[$index\]" [pin_net [$inst findITerm "scan_out\[$chain\]"] "${name}_scan_out_$chain"]
   puts "scan stitch: chain $index through $name chain $chain"
 }
+
+# Connect the port buffers' supplies
+global_connect

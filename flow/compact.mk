@@ -6,10 +6,6 @@
 export SLICE_WIDTH = 66.96
 export SLICE_HEIGHT = 134.19
 
-# Top band
-# The band grows by 3 um, so that its cells fill it as densely as in the released top, which is 15 um wider.
-export CSITX_BAND = 31
-
 # Spare cells
 # As in releases 1.2 and 1.3: the slice's by the context store, coder and packer, the top's in the band and the
 # channels, each placed on the routed level ahead of its ECO rounds.
@@ -21,6 +17,26 @@ SPARES_csitx = SPARE_PERCENT=2.5
 VIEWS_AFTER_ECO = 1
 
 # Checks
+# The routed slice is held to the planned 66% of its core, and the placed slice, before the tree and the repairs,
+# to 60% to 70%.
 CSITX_CHECK_SIGNOFF = $(PROJECT_DIR)/signoff/csitx_compact.toml
+TARGET_ARGS = --utilization 66
+CHECK_FLOORPLAN_ARGS_slice = --utilization 60 70
 TARGET_SLICE_LIMITS = $(PROJECT_DIR)/signoff/slice_compact.limits.toml
 TARGET_TOP_LIMITS = $(PROJECT_DIR)/signoff/csitx_compact.limits.toml
+
+# Top power grid
+# The channel between the rows keeps one M6 pair where it would hold two, as released, at this height.
+export CSITX_ROW_CHANNEL_M6 = centre
+
+# Top global route
+# Release 1.3's top ended its global route with no edge over capacity in 30 rounds. The compact top was still
+# clearing its last edges at the crossing then (9 left), so it gets twice as many.
+ifeq ($(DESIGN_NAME),csitx)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+endif
+
+# Slice layout in the top's GDS
+ifeq ($(DESIGN_NAME),csitx)
+export ADDITIONAL_GDS = $(BUILD_DIR)/slice/eco/7_eco.gds
+endif

@@ -140,7 +140,8 @@ $(BUILD_DIR)/$(1)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 
 check-floorplan-$(1): $(BUILD_DIR)/$(1)/3_place.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --level $(1) --def $$< --lef $(CHECK_LEFS) $(6) \
-	  --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk $(1)/floorplan.mk $(1)/place.mk) $(7)
+	  --settings $(addprefix $(PROJECT_DIR)/flow/,common.mk $(1)/floorplan.mk $(1)/place.mk) $(DERIVATIVE_MK) $(7) \
+	  $(CHECK_FLOORPLAN_ARGS_$(1))
 
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) check-floorplan-$(1)
 views-$(1): $$($(1)_RESULTS)/$(5).lef
@@ -222,20 +223,29 @@ $(eval $(call eco_rules,csitx,$(slice_ECO)/7_eco.gds))
 $(slice_ECO)/7_eco.v $(slice_ECO)/7_eco.def $(slice_ECO)/7_eco.spef: $(slice_ECO)/7_eco.odb ;
 $(csitx_ECO)/7_eco.v $(csitx_ECO)/7_eco.def $(csitx_ECO)/7_eco.spef: $(csitx_ECO)/7_eco.odb ;
 
-# Slice views after the ECO rounds, one corner a session
-ifneq ($(VIEWS_AFTER_ECO),)
-$(SLICE_VIEWS)/csitx_slice.lef $(SLICE_VIEWS)/csitx_slice_slow.lib $(SLICE_VIEWS)/csitx_slice_typ.lib \
-  $(SLICE_VIEWS)/csitx_slice_fast.lib &: $(slice_ECO)/7_eco.odb $(slice_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
-	rm -rf $(SLICE_VIEWS)
-	mkdir -p $(SLICE_VIEWS)
-	cp $(slice_ECO)/7_eco.odb $(slice_ECO)/7_eco.spef $(SLICE_VIEWS)/
+# Views after the ECO rounds, one corner a session
+# Arguments: level, top module, views folder
+define eco_views_rules
+$(3)/$(2).lef $(3)/$(2)_slow.lib $(3)/$(2)_typ.lib $(3)/$(2)_fast.lib &: $$($(1)_ECO)/7_eco.odb $$($(1)_ECO)/7_eco.spef \
+  $$($(1)_ECO)/7_eco.gds $(PROJECT_DIR)/flow/scripts/views.tcl
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $$($(1)_ECO)/7_eco.odb $$($(1)_ECO)/7_eco.spef $(3)/
 	for corner in slow typ fast; do \
-	  $(slice_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    RESULTS_DIR=$(SLICE_VIEWS) LOG_DIR=$(SLICE_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+	    RESULTS_DIR=$(3) LOG_DIR=$(3) CORNERS=$$$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
 	done
 
-.PHONY: views-slice-eco
-views-slice-eco: $(SLICE_VIEWS)/csitx_slice.lef
+.PHONY: views-$(1)-eco
+views-$(1)-eco: $(3)/$(2).lef
+endef
+
+ifneq ($(VIEWS_AFTER_ECO),)
+TOP_VIEWS = $(BUILD_DIR)/csitx/views
+$(eval $(call eco_views_rules,slice,csitx_slice,$(SLICE_VIEWS)))
+$(eval $(call eco_views_rules,csitx,csitx,$(TOP_VIEWS)))
+else
+TOP_VIEWS = $(csitx_RESULTS)
 endif
 
 # Abstract of the top
@@ -310,7 +320,7 @@ HANDOFF_NOTE_SPEF = The kit has one set of extraction rules, so the slow and fas
 HANDOFF_SLICE_ECO ?= $(slice_ECO)
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_TOP_ECO ?= $(csitx_ECO)
-HANDOFF_TOP_VIEWS ?= $(csitx_RESULTS)
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_SLICE_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/csitx.lef \

@@ -376,15 +376,15 @@ def check_layers(design, settings, top, report):
     report.check(not high, f"no signal pin above {top} ({len(high)} found)")
 
 
-def check_slice(design, settings, report):
+def check_slice(design, settings, report, bounds):
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
     print("slice outline")
     report.check(SLICE_ASPECT[0] <= height / width <= SLICE_ASPECT[1],
                  f"outline {width:.3f} x {height:.3f} um, height/width {height / width:.2f}")
     core, used = utilization(design)
-    report.check(SLICE_UTILIZATION[0] <= used <= SLICE_UTILIZATION[1],
-                 f"utilization of cells, taps and SRAMs over the core {used:.1f}% (53% planned)")
+    report.check(bounds[0] <= used <= bounds[1],
+                 f"utilization of cells, taps and SRAMs over the core {used:.1f}% ({bounds[0]:.0f}% to {bounds[1]:.0f}%)")
 
     print("slice pins")
     signals = {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -492,6 +492,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro views")
     parser.add_argument("--settings", nargs="+", required=True, help="the level's flow settings")
     parser.add_argument("--signoff", help="the level's sign-off configuration, whose bumps are checked")
+    parser.add_argument("--utilization", type=float, nargs=2, default=SLICE_UTILIZATION, metavar=("LOW", "HIGH"),
+                        help="bounds of the placed slice's utilization in percent")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.level} from {args.def_file}")
@@ -499,7 +501,7 @@ def main():
     settings = read_settings(args.settings)
     report = Report()
     if args.level == "slice":
-        check_slice(design, settings, report)
+        check_slice(design, settings, report, args.utilization)
     else:
         check_top(design, settings, report)
         if args.signoff:

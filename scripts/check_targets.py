@@ -15,9 +15,10 @@ CHANNEL_MAX = 10.0
 ASPECT = 2.0
 
 # Tolerances
-# The slice outline was sized at RTL freeze for 53% of cells, taps and SRAMs over its core. The clock tree and the
-# repairs after placement add cells to an outline that no longer changes, about one point in the routed slice. Two
-# points either way still hold the outline to within 1.4 um of width and 2.7 um of height of a 53% fit.
+# The slice outline was sized at RTL freeze for 53% of cells, taps and SRAMs over its core (--utilization gives a
+# derivative's own figure). The clock tree and the repairs after placement add cells to an outline that no longer
+# changes, about one point in the routed slice. Two points either way still hold the outline to within 1.4 um of
+# width and 2.7 um of height of a 53% fit.
 UTILIZATION_TOLERANCE = 2.0
 # The top's outline follows from the slices, the channels and the north band. It is not sized on its own, so
 # "about twice as tall as wide" is held to 10%, as in the floorplan check.
@@ -229,6 +230,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, SRAM and slice views")
     parser.add_argument("--slice-limits", required=True)
     parser.add_argument("--top-limits", required=True)
+    parser.add_argument("--utilization", type=float, default=SLICE_UTILIZATION,
+                        help="planned slice utilization in percent")
     args = parser.parse_args()
 
     for path in [args.slice_def, args.slice_netlist, args.top_def, args.top_netlist, args.slice_limits,
@@ -271,8 +274,8 @@ def main():
     area = sum((box[2] - box[0]) * (box[3] - box[1]) for master, box, _ in piece.cells.values()
                if box and lef.kind.get(master) not in (None, "CORE SPACER"))
     used = 100.0 * area / ((x1 - x0) * (y1 - y0))
-    report.check(abs(used - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"slice utilization {SLICE_UTILIZATION:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points",
+    report.check(abs(used - args.utilization) <= UTILIZATION_TOLERANCE,
+                 f"slice utilization {args.utilization:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points",
                  f"{used:.1f}% ({area:.0f} um2 of cells, taps and SRAMs in a {x1 - x0:.3f} x {y1 - y0:.3f} um core)")
 
     # Channels between the slices

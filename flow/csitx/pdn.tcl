@@ -12,7 +12,29 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+set m6_offset 0.513
+
+# Centre an M6 pair in the channel between the rows
+# With CSITX_ROW_CHANNEL_M6 set, the M6 straps start where one pair lies in the middle of that channel, so its
+# neighbours at 5.4 um fall under the slices' halos. Two pairs in the channel would take about a dozen more of the
+# horizontal tracks that the segment ports' wires need on their way into the crossing.
+if {[info exists ::env(CSITX_ROW_CHANNEL_M6)] && $::env(CSITX_ROW_CHANNEL_M6) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tops {}
+  set bottoms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "csitx_slice"} continue
+    set box [$inst getBBox]
+    lappend tops [$box yMax]
+    lappend bottoms [$box yMin]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$tops] + [tcl::mathfunc::max {*}$bottoms]) / 2.0 / $dbu}]
+  set origin [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  set m6_offset [expr {fmod($middle - (0.288 + 0.096 / 2.0) - $origin, 5.4)}]
+  puts [format "top grid: M6 straps offset %.3f um, a pair centred on the channel between the rows at %.3f um" $m6_offset $middle]
+}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # Add the upper straps
 # M8 and M9 carry power only. M9 runs at the bump pitch, with VDD and VSS straps half a pitch apart, and

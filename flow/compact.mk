@@ -25,6 +25,19 @@ CHECK_FLOORPLAN_ARGS_slice = --utilization 60 70
 TARGET_SLICE_LIMITS = $(PROJECT_DIR)/signoff/slice_compact.limits.toml
 TARGET_TOP_LIMITS = $(PROJECT_DIR)/signoff/csitx_compact.limits.toml
 
+# Slice setup margin
+# Flat timing of the assembled block reads the slice's own paths worse than the slice alone, since clock
+# reconvergence is credited differently and the timer adds delay where a full adder's inputs switch together. On the
+# first compact slice the gap was 28 ps (+24.6 ps alone, -3.8 ps flat), so its flow repairs setup with 40 ps in hand.
+ifeq ($(DESIGN_NAME),csitx_slice)
+export SETUP_SLACK_MARGIN = 40
+endif
+
+# Slice hold floor
+# Flat timing reads hold inside the slice 4 to 6 ps worse than the slice alone, so the slice's ECO rounds repair hold
+# up to 9 ps, as in release 1.3.
+ECO_ARGS_slice = ECO_HOLD_FLOOR=9
+
 # Top power grid
 # The channel between the rows keeps one M6 pair where it would hold two, as released, at this height.
 export CSITX_ROW_CHANNEL_M6 = centre

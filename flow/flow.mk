@@ -176,13 +176,17 @@ layout: final-slice views-slice final-csitx
 # The stock GDS merge reads 6_final.def in its results folder, and its technology file finds the LEFs relative
 # to that folder, so the ECO's DEF is streamed from a folder of its own under that name.
 # A level whose SPARES_<level> is set (to the spare stage's settings) gets its spare cells on the routed layout
-# first, and the ECO rounds start from there.
+# first, and the ECO rounds start from there. ECO_ARGS_<level> gives the rounds further settings. Both stages rerun
+# when their inputs' content or their settings change.
 ECO_ROUNDS ?= 3
 define eco_rules
 $(1)_ECO = $(BUILD_DIR)/$(1)/eco
 $(1)_ECO_START = $(if $(SPARES_$(1)),$(BUILD_DIR)/$(1)/eco/7_spares,$$($(1)_RESULTS)/6_final)
 
-$$($(1)_ECO)/7_spares.odb: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/eco_spares.tcl
+$(BUILD_DIR)/$(1)/stamps/spares: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/eco_spares.tcl FORCE
+	$$(call write_stamp,$(SPARES_$(1)))
+
+$$($(1)_ECO)/7_spares.odb: $(BUILD_DIR)/$(1)/stamps/spares
 	@mkdir -p $$($(1)_ECO)
 	@echo "spares: $(1), log in $$($(1)_ECO)/7_spares.log"
 	@$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_spares.tcl RUN_LOG_NAME_STEM=7_spares \
@@ -193,7 +197,10 @@ $$($(1)_ECO)/7_spares.odb: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scri
 
 $$($(1)_ECO)/7_spares.spef $$($(1)_ECO)/7_spares.csv: $$($(1)_ECO)/7_spares.odb ;
 
-$$($(1)_ECO)/7_eco.odb: $$($(1)_ECO_START).odb $$($(1)_ECO_START).spef $(PROJECT_DIR)/flow/scripts/eco.tcl
+$(BUILD_DIR)/$(1)/stamps/eco: $$($(1)_ECO_START).odb $$($(1)_ECO_START).spef $(PROJECT_DIR)/flow/scripts/eco.tcl FORCE
+	$$(call write_stamp,$(ECO_ROUNDS) $(ECO_ARGS_$(1)))
+
+$$($(1)_ECO)/7_eco.odb: $(BUILD_DIR)/$(1)/stamps/eco
 	@mkdir -p $$($(1)_ECO)
 	@echo "eco: $(1), log in $$($(1)_ECO)/7_eco.log"
 	@begin=$$$$(date +%s); \

@@ -342,10 +342,14 @@ def macros_of(design, master):
 
 
 def utilization(design):
-    x0 = min(row[0] for row in design.rows)
-    y0 = min(row[1] for row in design.rows)
-    x1 = max(row[2] for row in design.rows)
-    y1 = max(row[3] for row in design.rows)
+    # The core spans the rows and the macros, since a macro column can stand on a core edge for the whole height
+    # that the rows reach there.
+    boxes = [row[:4] for row in design.rows]
+    boxes += [box for master, box, _, _ in design.cells.values() if box and master in design.lef.block]
+    x0 = min(box[0] for box in boxes)
+    y0 = min(box[1] for box in boxes)
+    x1 = max(box[2] for box in boxes)
+    y1 = max(box[3] for box in boxes)
     core = (x0, y0, x1, y1)
     area = 0.0
     for master, box, _, _ in design.cells.values():

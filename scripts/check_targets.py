@@ -166,9 +166,13 @@ class Layout:
                 for layer in self.via_layers[word]:
                     self.signal_layers[layer] += 1
 
-    def core(self):
-        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
-                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+    def core(self, lef):
+        # The core spans the rows and the macros, since a macro column can stand on a core edge for the whole
+        # height that the rows reach there.
+        boxes = [row[:4] for row in self.rows]
+        boxes += [box for master, box, _ in self.cells.values() if box and lef.kind.get(master) == "BLOCK"]
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
 
     def edge(self, box):
         x0, y0, x1, y1 = self.die
@@ -270,7 +274,7 @@ def main():
                      f"{share:.1f}% ({slvt[level]} of {cells[level]})")
 
     # Slice utilization
-    x0, y0, x1, y1 = piece.core()
+    x0, y0, x1, y1 = piece.core(lef)
     area = sum((box[2] - box[0]) * (box[3] - box[1]) for master, box, _ in piece.cells.values()
                if box and lef.kind.get(master) not in (None, "CORE SPACER"))
     used = 100.0 * area / ((x1 - x0) * (y1 - y0))

@@ -6,6 +6,12 @@
 export SLICE_WIDTH = 66.96
 export SLICE_HEIGHT = 134.19
 
+# Partition constraints
+# The derivative's own set, rebudgeted once from its flat timing. The released set stays as it is.
+SLICE_SDC = $(PROJECT_DIR)/constraints/slice_compact.sdc
+HANDOFF_BUDGET_BEFORE = $(PROJECT_DIR)/constraints/budget_compact_before.rst
+HANDOFF_BUDGET_AFTER = $(PROJECT_DIR)/constraints/budget_compact_after.rst
+
 # Spare cells
 # As in releases 1.2 and 1.3: the slice's by the context store, coder and packer, the top's in the band and the
 # channels, each placed on the routed level ahead of its ECO rounds.

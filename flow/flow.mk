@@ -19,7 +19,7 @@ CSITX_FILES ?= $(call design_files,csitx)
 
 # Constraints by level
 # The layout flow reads them in its own mode (SDC_MODE=layout).
-SLICE_SDC = $(PROJECT_DIR)/constraints/slice.sdc
+SLICE_SDC ?= $(PROJECT_DIR)/constraints/slice.sdc
 CSITX_SDC = $(PROJECT_DIR)/constraints/csitx_func.sdc $(PROJECT_DIR)/constraints/csitx.sdc
 
 # Views the floorplan check reads
@@ -328,6 +328,8 @@ HANDOFF_SLICE_ECO ?= $(slice_ECO)
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_TOP_ECO ?= $(csitx_ECO)
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_BUDGET_BEFORE ?= $(PROJECT_DIR)/constraints/budget_before.rst
+HANDOFF_BUDGET_AFTER ?= $(PROJECT_DIR)/constraints/budget_after.rst
 
 .PHONY: handoff
 handoff: $(HANDOFF_SLICE_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/csitx.lef \
@@ -347,8 +349,7 @@ handoff: $(HANDOFF_SLICE_ECO)/7_eco.gds $(HANDOFF_TOP_ECO)/7_eco.gds $(HANDOFF_T
 	  $(foreach corner,$(HANDOFF_CORNERS),csitx_slice_$(corner).spef=$(FLAT_SLICE_SPEF)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    csitx_slice_$(mode)_$(corner).sdc=$(HANDOFF_SDC_DIR)/csitx_slice_$(mode)_$(corner).sdc)) \
-	  slice.sdc=$(SLICE_SDC) budget_before.rst=$(PROJECT_DIR)/constraints/budget_before.rst \
-	  budget_after.rst=$(PROJECT_DIR)/constraints/budget_after.rst
+	  slice.sdc=$(SLICE_SDC) budget_before.rst=$(HANDOFF_BUDGET_BEFORE) budget_after.rst=$(HANDOFF_BUDGET_AFTER)
 	python3 $(PROJECT_DIR)/scripts/handoff.py --folder $(HANDOFF_DIR)/csitx --title "Transmitter top hand-off" \
 	  --note "$(HANDOFF_NOTE_CSITX)" --note "$(HANDOFF_NOTE_SDC)" --note "$(HANDOFF_NOTE_CSITX_SDC)" \
 	  --note "$(HANDOFF_NOTE_SPEF)" \

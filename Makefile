@@ -1030,7 +1030,110 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) DERIVATIVE=
   SLICE_FILES="$(RELEASE13_SLICE_FILES)" CSITX_FILES="$(RELEASE13_FILES)"
 .PHONY: compact
 compact: release13-sources
-	$(COMPACT_MAKE) eco-slice views-slice-eco eco-csitx $(COMPACT_DIR)/csitx/eco/csitx.lef views-csitx
+	$(COMPACT_MAKE) views-slice-eco views-csitx-eco $(COMPACT_DIR)/csitx/eco/csitx.lef
 
 compact-%: release13-sources
 	$(COMPACT_MAKE) $*
+
+# Equivalence of the derivative's layouts with release 1.3's RTL
+# As for release 1.3: the slice against the slice's RTL, the top against the spine's RTL with the slice at its pins.
+COMPACT_SLICE_ECO = $(COMPACT_DIR)/slice/eco
+COMPACT_TOP_ECO = $(COMPACT_DIR)/csitx/eco
+COMPACT_VIEWS = $(COMPACT_DIR)/slice/views
+.PHONY: compact-equiv-slice compact-equiv-top
+compact-equiv-slice: compact
+	$(call equiv_check,$(COMPACT_DIR)/equiv_slice,csitx_slice,$(COMPACT_SLICE_ECO)/7_eco.v,$(COMPACT_DIR)/slice/stages,clk_core,scan_en=0,scan_out,$(CHECK_LIBS),$(RELEASE13_SLICE_FILES))
+
+compact-equiv-top: compact
+	$(call equiv_check,$(COMPACT_DIR)/equiv_top,csitx,$(COMPACT_TOP_ECO)/7_eco.v,$(COMPACT_DIR)/csitx/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(COMPACT_VIEWS)/csitx_slice_slow.lib,$(RELEASE13_SPINE_FILES))
+
+# Release 1.3's layouts as released
+# The derivative shares the flow's scripts with release 1.3, so release 1.3's final DEFs must still equal the
+# released ones byte for byte, by their hashes in eco/release_1_3_defs.sha256.
+.PHONY: check-release13-defs
+check-release13-defs: release13-eco
+	cd $(PROJECT_DIR) && sha256sum --check --strict eco/release_1_3_defs.sha256
+
+# Reset-domain crossings of the derivative
+.PHONY: reset-crossings-compact
+reset-crossings-compact: compact
+	@mkdir -p $(COMPACT_DIR)/reset_crossings
+	$(RESET_CROSSINGS) --lib $(COMPACT_VIEWS)/csitx_slice_slow.lib --netlist $(COMPACT_DIR)/csitx/synth.v \
+	  > $(COMPACT_DIR)/reset_crossings/synth.log 2>&1 || { tail -30 $(COMPACT_DIR)/reset_crossings/synth.log; exit 1; }
+	@tail -1 $(COMPACT_DIR)/reset_crossings/synth.log
+	$(RESET_CROSSINGS) --lib $(COMPACT_VIEWS)/csitx_slice_slow.lib --netlist $(COMPACT_TOP_ECO)/7_eco.v \
+	  > $(COMPACT_DIR)/reset_crossings/layout.log 2>&1 || { tail -30 $(COMPACT_DIR)/reset_crossings/layout.log; exit 1; }
+	@tail -1 $(COMPACT_DIR)/reset_crossings/layout.log
+
+# Power of the derivative by unit and kind, beside release 1.3's
+.PHONY: compact-power
+compact-power:
+	$(POWER_BREAKDOWN) --run $(COMPACT_DIR)/signoff_slice --title "Slice, compact derivative" \
+	  --output $(COMPACT_DIR)/power_slice.rst
+	$(POWER_BREAKDOWN) --run $(COMPACT_DIR)/signoff_csitx --block csitx_slice=$(COMPACT_DIR)/signoff_slice/report.json \
+	  --title "Top, compact derivative" --output $(COMPACT_DIR)/power_csitx.rst
+
+# Derivative sign-off
+# Both levels are signed off as laid out, and the project's own checks read the same layouts: the placed
+# floorplans, the equivalence of both final netlists, flat timing, the hand-off and flat timing on it, the budget
+# table of the released partition constraints, scan shift at both levels, the four-state run on release 1.3's RTL
+# and the derivative's netlists, the targets, the reset-domain crossings, the power breakdown and release 1.3's
+# DEFs.
+COMPACT_STEPS = compact-check-floorplan-slice compact-check-floorplan-csitx compact-equiv-slice compact-equiv-top \
+  compact-signoff-slice compact-signoff-csitx compact-power compact-flat-timing compact-handoff \
+  compact-flat-timing-handoff compact-budget-check compact-scan-shift-slice compact-scan-shift-csitx \
+  compact-four-state compact-check-targets reset-crossings-compact check-release13-defs
+.PHONY: signoff-compact compact-signoff-slice compact-signoff-csitx compact-budget-check compact-four-state
+signoff-compact: compact
+	@passed=0; failed=0; \
+	for step in $(COMPACT_STEPS); do \
+	  echo "compact signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "compact signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+compact-signoff-slice: compact
+	$(SIGNOFF) run signoff/slice_compact.toml -j $(THREADS) --out $(COMPACT_DIR)/signoff_slice
+
+compact-signoff-csitx: compact
+	$(SIGNOFF) run signoff/csitx_compact.toml -j $(THREADS) --out $(COMPACT_DIR)/signoff_csitx
+
+compact-budget-check: compact
+	$(COMPACT_MAKE) budget-table BUDGET_STAGE=after BUDGET_RUN=compact BUDGET_DIR=$(COMPACT_DIR)/budget \
+	  BUDGET_TABLE=$(COMPACT_DIR)/budget_compact_after.rst
+
+compact-four-state: compact
+	$(FOUR_STATE) --design csitx_1_3 --bench $(RELEASE13_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(COMPACT_SLICE_ECO)/7_eco.v --csitx-netlist $(COMPACT_TOP_ECO)/7_eco.v \
+	  --folder $(COMPACT_DIR)/verif/four_state
+
+# Budget table of the derivative after its rebudget, for the documents
+# The table before it, constraints/budget_compact_before.rst, was written by the same target with BUDGET_STAGE=before
+# from the derivative laid out with the released set, and stays as the record of the rebudget.
+constraints/budget_compact_after.rst: compact
+	$(COMPACT_MAKE) budget-table BUDGET_STAGE=after BUDGET_RUN=compact BUDGET_DIR=$(COMPACT_DIR)/budget \
+	  BUDGET_TABLE=$(PROJECT_DIR)/$@
+
+# Layout pictures and congestion map of the derivative
+doc/images/slice_compact.png doc/images/csitx_compact.png: compact $(PROJECT_DIR)/flow/scripts/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(COMPACT_SLICE_ECO)/7_eco.def \
+	  PICTURE_PNG=doc/images/slice_compact.png PICTURE_LEFS="" PICTURE_RESOLUTION=0.25 \
+	  $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(COMPACT_DIR)/picture_slice.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(COMPACT_TOP_ECO)/7_eco.def \
+	  PICTURE_PNG=doc/images/csitx_compact.png PICTURE_LEFS="$(COMPACT_VIEWS)/csitx_slice.lef" PICTURE_RESOLUTION=0.5 \
+	  $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(COMPACT_DIR)/picture_top.log 2>&1
+
+COMPACT_TOP_RESULTS = $(COMPACT_DIR)/csitx/results/asap7/csitx/base
+doc/images/csitx_compact_congestion.png: compact scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(COMPACT_TOP_RESULTS)/6_final.def --guide $(COMPACT_TOP_RESULTS)/route.guide \
+	  --block-size $(shell awk '/^export SLICE_(WIDTH|HEIGHT) / { print $$4 }' flow/compact.mk) --png $@
+
+# Spare cell tables of the derivative for the integration notes
+doc/compact_slice_spare_cells.rst: compact scripts/spare_table.py
+	python3 scripts/spare_table.py $(COMPACT_SLICE_ECO)/7_spares.csv $@
+
+doc/compact_top_spare_cells.rst: compact scripts/spare_table.py
+	python3 scripts/spare_table.py $(COMPACT_TOP_ECO)/7_spares.csv $@

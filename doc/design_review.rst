@@ -676,3 +676,100 @@ spine, so a fault found here would be listed in the README and left for a functi
 
 The reading did not cover the RTL of the synchronizers, the state machine or the merge beyond the points above, nor
 a core reset that arrives as a restart that the PPI side started is ending.
+
+Compact derivative review
+-------------------------
+
+The compact derivative lays release 1.3's RTL out again in 15% less area (the specification's Compact derivative
+section). A reviewer with no part in the plan was given only the specification's targets, that section and the
+record of release 1.0's top routing, and worked the cases below through it by hand from the kit's LEF files. One
+further item (R11) came from reading the plan against the layouts before the final runs. The plan was corrected for
+every item before the final layout, and R1, R6 and R7 got the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan accepted the released port budgets if every port's flat slack was non-negative. That does not show
+       that each side keeps within its share. A group with 60% outside could run 700 ps outside and 330 ps inside,
+       pass flat with +51 ps, and then miss by 33 ps once the slice is closed to the 444 ps its budget allows.
+     - serious
+     - The acceptance test is the budget table's two margins for every port in every instance, in setup and hold:
+       the top's (budgeted outside share against the flat outside delay) and the slice's (inside share against the
+       slice's own path). The budget table already computes both, and the plan now says so.
+     - ``make compact-budget-check`` on the derivative's flat timing, ``constraints/budget_compact.rst``
+   * - R2
+     - The top's drop was scaled by the average bump count of both rails (64 to 52). The limit holds per rail, and
+       VDD goes from 32 bumps to 24, so each carries 1.33 times the current: about 0.71%, not 0.65%.
+     - minor
+     - Scaled per rail in the plan. With the band of R11 the top has 21 VDD bumps, 1.52 times the current each,
+       about 0.81%, still inside the 2.0% share.
+     - the top's sign-off IR check on each rail
+   * - R3
+     - The slice's drop was scaled by the whole slice area (1.22). The SRAMs and halos do not shrink, so the rows of
+       logic shrink by 1.37, and 0.27% becomes about 0.37%.
+     - minor
+     - Scaled by the rows in the plan. Still inside the 1.0% share.
+     - the slice's sign-off IR check
+   * - R4
+     - Seven M9 straps fit across 148.24 um, three for VDD and four for VSS, so neither outer line-buffer column has
+       a VDD strap above it, and its far edge lies at least 31 um from VDD.
+     - note
+     - Stated in the plan. The bump array stays at its pitch.
+     - the top's sign-off IR check on VDD
+   * - R5
+     - The plan said that the free tracks across a channel depend on its width alone. The released record itself
+       gives 608 at the mouth and 603 above the crossing, since the straps' positions count too.
+     - minor
+     - The plan counts the tracks on the derivative's floorplan instead.
+     - ``scripts/mouth_report.py`` on the compact top (``runs/compact.rst``)
+   * - R6
+     - 372 nets against 603 free tracks understates the load: the record's layer counts exceed its net counts by 6
+       to 11%, so about 413 crossings meet 452 tracks that detailed routing can fill (91%), and release 1.0's
+       trials moved between 0 and 38 edges over capacity.
+     - note
+     - The top's first global route must end with no edge over capacity before detailed routing.
+     - the compact top's global route (``runs/compact.rst``, trials A to E)
+   * - R7
+     - The plan had no routing check for the slice. The same nets in 18% less area would take release 1.0's worst
+       gcell of 93% to about 103%.
+     - note
+     - Run the slice's global route at the new outline and require no overflow.
+     - the compact slice's global route (``runs/compact.rst``)
+   * - R8
+     - M7 over the slices is 10.2% narrower and 8.6% shorter, not 10% in each direction, and runs vertically only.
+     - minor
+     - Corrected.
+     - none needed
+   * - R9
+     - The upper slices' clock pins lie 14.7 um farther from the clock entry than the lower ones, more than a
+       channel's width.
+     - minor
+     - Corrected. The skew effect is a few picoseconds.
+     - the sign-off skew and port-skew checks, ``make compact-flat-timing``
+   * - R10
+     - Small slips: the logic below the FIFO is 88 um tall, not 90. Release 1.3's utilization on the stated basis is
+       54%, not 53%. The cells add up to 2,873 um2. The FIFO's 18 um counts from the core's edge.
+     - minor
+     - Corrected.
+     - ``make compact-check-floorplan-slice`` (FIFO origin)
+   * - R11
+     - The plan grew the north band to 31 um to keep release 1.0's band density of 43.5%. That figure is from the
+       layout before release 1.0's routing fix. Its final placed top holds 979 um2 in the band (22.0%), so the band
+       needs no more height.
+     - minor
+     - The band keeps its 28 um, and the top is 46,058 um2.
+     - ``scripts/mouth_report.py`` on both placed tops
+
+Cases that passed: the slice's rows, sites and area (497 rows, 1,240 sites, 8,985 um2); the line-buffer column in
+the core (129.24 um in 132.03 um, the gaps under the halos); the strips across the slice (16 + 2 + 16.72 + 2 + 9.36
++ 2 + 16.72 = 64.80 um); the 107 segment pins between 1.0 and 36.2 um; the 65 west pins at 1.584 um over 101.4 um;
+the top's outline and aspect against the goals; the mouth's position; the four placements, which put every segment
+port on the channel between the rows and every spine-facing edge on the central channel; the IR arithmetic; and
+143 + 240 = 383 ps of insertion against the 600 ps cap.

@@ -596,7 +596,7 @@ The compact derivative is the same design in 15% less area. Its RTL is release 1
 Slice outline
 ~~~~~~~~~~~~~
 
-The outline follows from release 1.3's routed slice, which holds 2,872 um2 of standard cells (2,716 um2 of logic and spare cells, 49 um2 of clock tree, 55 um2 of hold buffers and 53 um2 of taps) and 2,809 um2 of SRAMs, 5,681 um2 in all. At 65% of the slice's area these need 8,740 um2.
+The outline follows from release 1.3's routed slice, which holds 2,873 um2 of standard cells (2,716 um2 of logic and spare cells, 49 um2 of clock tree, 55 um2 of hold buffers and 53 um2 of taps) and 2,809 um2 of SRAMs, 5,682 um2 in all. At 65% of the slice's area these need 8,742 um2.
 
 The height is set by the column of line buffers. Three SRAMs of 42.0 um with the released gaps of 1.62 um take 129.24 um, and the rows keep 1.08 um from each edge, so the column fits any slice of 131.40 um or more. The slice is 497 rows tall (134.19 um, 2.79 um over the column) and 1,240 sites wide (66.96 um), which gives 8,985 um2. Its core is 64.80 x 132.03 um (8,555 um2), so the released cells fill 66.4% of it.
 
@@ -620,8 +620,8 @@ The height is set by the column of line buffers. Three SRAMs of 42.0 um with the
      - 10,953 um2
      - 8,985 um2
    * - utilization
-     - cells, taps and SRAMs over the core
-     - 53%
+     - release 1.3's routed cells, taps and SRAMs over the core
+     - 54%
      - 66%
 
 A wider and shorter slice, with the third line buffer moved beside the FIFO, is needed only below 131.4 um of height. It would put a line buffer between the packer and the FIFO, so it was not taken.
@@ -629,9 +629,9 @@ A wider and shorter slice, with the third line buffer moved beside the FIFO, is 
 SRAMs in the slice
 ~~~~~~~~~~~~~~~~~~
 
-The SRAMs keep the released arrangement, because the data flow is unchanged. The line buffers stand in one column on the east (outer) edge, R0, with their pins facing west into the logic, since the line buffer unit reads and writes all three in every cycle and the predictor takes the two previous rows from them. The FIFO stands R0 at the north end, 18 um in from the spine-facing edge, so that the packer writes it from the logic below and its read data leaves through the segment port above it. Rows stop 2 um short of every SRAM, and a soft keep-out of 4 um in front of each SRAM's pins keeps global placement out of the pin channel.
+The SRAMs keep the released arrangement, because the data flow is unchanged. The line buffers stand in one column on the east (outer) edge, R0, with their pins facing west into the logic, since the line buffer unit reads and writes all three in every cycle and the predictor takes the two previous rows from them. The FIFO stands R0 at the north end, 18 um in from the core's spine-facing edge (19.08 um from the slice's), so that the packer writes it from the logic below and its read data leaves through the segment port above it. Rows stop 2 um short of every SRAM, and a soft keep-out of 4 um in front of each SRAM's pins keeps global placement out of the pin channel.
 
-Across the slice this leaves, from west to east, a strip of 16 um of rows beside the spine-facing edge, the FIFO (16.72 um) over the north 42 um, a strip of 9.36 um of rows between the FIFO's halo and the column's, and the column (16.72 um). Below the FIFO the logic spans 46.08 um from the west rows to the column's halo over 90 um of height. Every row segment gets tap cells at both of its ends, because the kit's end cap is its tap cell, so the narrow strip is tapped too.
+Across the slice this leaves, from west to east, a strip of 16 um of rows beside the spine-facing edge, the FIFO (16.72 um) over the north 42 um, a strip of 9.36 um of rows between the FIFO's halo and the column's, and the column (16.72 um). Below the FIFO the logic spans 46.08 um from the west rows to the column's halo over 88 um of height. Every row segment gets tap cells at both of its ends, because the kit's end cap is its tap cell, so the narrow strip is tapped too.
 
 Pins
 ~~~~
@@ -653,39 +653,35 @@ Top outline
      - 163.468 um
      - 148.24 um
    * - height
-     - two slices, the 10 um channel between the rows, the north band and a 2.16 um margin at each end
+     - two slices, the 10 um channel between the rows, the 28 um north band and a 2.16 um margin at each end
      - 336.08 um
-     - 313.70 um
-   * - north band
-     - as dense as the released band
-     - 28 um
-     - 31 um
+     - 310.70 um
    * - area
      - width times height
      - 54,938 um2
-     - 46,503 um2
+     - 46,058 um2
    * - aspect
      - height over width
      - 2.06
-     - 2.12
+     - 2.10
 
-The released band held 1,938 um2 of cells in 4,459 um2 (43.5%). The compact band is 15.2 um narrower, so it is 3 um taller: 143.92 x 31 um (4,462 um2) then holds the same cells at 43.4%. The spine as a whole holds 2,898 um2 of cells in release 1.3 (logic and spares 2,699, clock tree 36, hold buffers 80, taps 83), which fill 32.4% of the core beside the slices and 33.8% in the compact top (8,584 um2).
+The band keeps its 28 um. Release 1.0's placed top holds 979 um2 of cells in its band (22.0% of 4,453 um2), because the merge sits at the crossing, so the 15.2 um narrower band (143.92 x 28 um, 4,030 um2) holds them at about 24%. The spine as a whole holds 2,898 um2 of cells in release 1.3 (logic and spares 2,699, clock tree 36, hold buffers 80, taps 83), which fill 32.4% of the core beside the slices (8,950 um2) and about 36% of it in the compact top (8,153 um2).
 
-Both channels stay at most 10 um. The channels carry the same nets as in release 1.3, since the netlist is the same and the segment ports keep their place against the channel between the rows. The free tracks across a channel depend on its width alone, so the busiest line across the central channel, just above the crossing, keeps 603 free tracks for its 372 nets. M7 over the slices, which the top may use, is 10% shorter in each direction.
+Both channels stay at most 10 um. The channels carry the same nets as in release 1.3, since the netlist is the same and the segment ports keep their place against the channel between the rows. The free vertical tracks across the central channel follow from its width and from where the supply straps fall in it, so they are counted on the derivative's floorplan rather than carried over. Release 1.3's busiest line, just above the crossing, had 372 nets against 603 free tracks. The margin is thin there, since a net can cross on more than one layer and the router keeps a quarter of each layer for detailed routing, so the top's first global route must end with no edge over capacity before the top is routed in detail. Over the slices the top may use M7, which runs vertically only, over a slice 10.2% narrower and 8.6% shorter.
 
 Power grid
 ~~~~~~~~~~
 
-Both levels keep the released grid. In the slice, M1 and M2 rails follow the rows at 0.54 um, pairs of M5 straps (0.12 um) and M6 straps (0.288 um) run at a 5.4 um pitch, and the M6 straps are the slice's supply pins. In the top, M7 straps run at 10.8 um in the channels and the band and at 5.4 um over the slices, M8 straps (1.6 um) at 10 um, and M9 straps (1.6 um) at the 40 um bump pitch, VDD and VSS half a pitch apart, with 16 um pads.
+Both levels keep the released grid. In the slice, M1 and M2 rails follow the rows at 0.54 um, pairs of M5 straps (0.12 um) and M6 straps (0.288 um) run at a 5.4 um pitch, and the M6 straps are the slice's supply pins. In the top, the spine's rows get the same M1 to M6 pattern, with the M6 straps shifted so that one pair lies in the middle of the channel between the rows (at the compact height two pairs would fall in it and take about a dozen of the horizontal tracks that the segment ports' wires need). M7 straps run at 10.8 um in the channels and the band and at 5.4 um over the slices, M8 straps (1.6 um) at 10 um, and M9 straps (1.6 um) at the 40 um bump pitch, VDD and VSS half a pitch apart, with 16 um pads.
 
-The drop shares stay 1.0% for the slice and 2.0% for the top, from the 3% of each rail. The slice's current is the same in 18% less area, so its density rises by a factor of 1.22 over the same grid, and release 1.3's 0.27% becomes about 0.33%. The top has 52 bumps where release 1.3 has 64 (24 on VDD and 28 on VSS), so each bump carries about 23% more current, and release 1.3's 0.53% becomes about 0.65%. Both stay well inside their shares.
+The drop shares stay 1.0% for the slice and 2.0% for the top, from the 3% of each rail. The slice's current is the same in 18% less area, but the SRAMs and their halos keep their size, so the rows of logic shrink by a factor of 1.37 (from about 7,100 to 5,200 um2), and release 1.3's 0.27% becomes about 0.37% if the logic sets it. The limit holds for each rail. Seven M9 straps fit across the compact top, three for VDD and four for VSS, and seven rows of each rail fit its height, so VDD has 21 bumps where release 1.3 has 32 and VSS 28 where it has 32. Each VDD bump then carries 1.52 times the current, and release 1.3's 0.53% becomes about 0.81%. Both stay well inside their shares. The scaling leaves out where the bumps fall: both outer M9 straps are VSS, so the outer line-buffer columns have no VDD strap above them and draw their current along M8 over at least 31 um. The sign-off IR run on each rail covers this.
 
 Clock
 ~~~~~
 
-``clk_core`` enters at the centre of the south edge and runs up the central channel to the four slice clock pins, which lie at the north end of each slice's spine-facing edge beside the channel between the rows. The entry is 134 um below the lower slices' clock pins (release 1.3: 147 um), and every slice pin stays at the same distance from it as the other three within a channel's width. The partition constraints assume 143 ps of insertion at the slice pins (release 1.3 measured 112.7 to 112.9 ps). Inside the slice the farthest flop or SRAM is at most 66 um across and 133 um along the slice from its clock pin, against 75 and 145 um in release 1.3, so release 1.3's 240 ps from the slice pin to its latest SRAM is an upper bound. Insertion across both levels then stays about 400 ps, under the 600 ps cap.
+``clk_core`` enters at the centre of the south edge and runs up the central channel to the four slice clock pins, which lie at the north end of each slice's spine-facing edge beside the channel between the rows. The lower slices' clock pins lie about 134 um above the entry (release 1.3: 147 um), and the upper slices' pins 14.7 um farther, the row channel and twice a pin's inset from the slice's edge (release 1.3: 14.1 um). The partition constraints assume 143 ps of insertion at the slice pins (release 1.3 measured 112.7 to 112.9 ps). Inside the slice the farthest flop or SRAM is at most 66 um across and 133 um along the slice from its clock pin, against 75 and 145 um in release 1.3, so release 1.3's 240 ps from the slice pin to its latest SRAM is an upper bound. Insertion across both levels then stays about 400 ps, under the 600 ps cap.
 
 Port budgets and spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The released partition constraints (``constraints/slice.sdc``) are tried unchanged first, with a budget table from the derivative's flat timing on all four instances. If every port's worst flat slack is non-negative in every instance, the set holds for the derivative. Otherwise the derivative gets a set of its own, rebudgeted once from its flat timing, and the released set stays as it is. Spare cells are placed as in releases 1.2 and 1.3: 2% of the slice's cells by the context store, the coder and the packer, and 2.5% of the top's in the band and the channels, each level's on its routed layout ahead of its ECO rounds.
+The released partition constraints (``constraints/slice.sdc``) are tried unchanged first, with a budget table from the derivative's flat timing on all four instances. Flat slack alone would not show that each side keeps within its share, so the table gives every port in every instance two margins, in setup and in hold: the top's (the port's budgeted outside share against the flat outside delay) and the slice's (the inside share against the slice's own path). If every margin is non-negative, the set holds for the derivative. Otherwise the derivative gets a set of its own, rebudgeted once from its flat timing, and the released set stays as it is. Spare cells are placed as in releases 1.2 and 1.3: 2% of the slice's cells by the context store, the coder and the packer, and 2.5% of the top's in the band and the channels, each level's on its routed layout ahead of its ECO rounds.

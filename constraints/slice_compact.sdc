@@ -49,7 +49,9 @@ set_load 10 [all_outputs]
 # Spine ports
 # The shares are release 1.0's, which every instance of the compact derivative keeps. Its one rebudget, from flat
 # timing of the derivative's assembled block (constraints/budget_compact_before.rst and budget_compact_after.rst),
-# changes the -min delay of rc_sum alone. Every delay counts from the mean clock arrival at the slice's registers.
+# moves a group's -min delay from 0 to the middle of its hold window, rounded to 5 ps, where 0 lay less than 15 ps
+# inside either end of that window in some instance. Every delay counts from the mean clock arrival at the slice's
+# registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 proc budget {share inputs outputs {minimum 0}} {
@@ -69,22 +71,32 @@ budget 0.65 {pix_valid pix_frame_start pix_line_start pix_frame_end pix_data[*]}
 
 # Rate control
 budget 0.65 {rc_step[*] rc_step_valid rc_apply[*]} {}
-budget 0.60 {} {rc_valid rc_tag[*]}
+budget 0.60 {} {rc_valid}
 
-# Rate sums
-# In the lower slices the top's path from rc_sum to the rate controller is short, so its hold needs 7 ps more than
-# a -min of 0 gives. The slice's own hold allows down to -36 ps, and -20 ps leaves both sides about 15 ps.
+# Rate sums and tags
+# The top's paths from them to the rate controller are short. Its hold left rc_sum -7.0 ps and rc_tag 13.9 ps above
+# a -min of 0, and the slice's own hold allows down to -36.3 and -33.9 ps.
 budget 0.60 {} {rc_sum[*]} -20
+budget 0.60 {} {rc_tag[*]} -10
 
 # Segment port
 budget 0.70 {seg_pop} {seg_data[*]}
 budget 0.60 {seg_report_pop} {}
 budget 0.65 {} {seg_data_valid seg_first[*] seg_length[*]}
-budget 0.60 {} {seg_report_valid seg_line[*] seg_frame[*] seg_frame_end seg_step[*]}
+budget 0.60 {} {seg_report_valid seg_frame[*] seg_frame_end}
+
+# Segment line and step reports
+# The top's hold left them 12.9 and 12.2 ps above a -min of 0, and the slice's own hold allows down to -32.7 and
+# -32.6 ps.
+budget 0.60 {} {seg_line[*] seg_step[*]} -10
 
 # Reset
 budget 0.60 {rst_core_n} {}
 
 # Scan
-budget 0.70 {scan_in[*]} {scan_out[*]}
+budget 0.70 {} {scan_out[*]}
+
+# Scan input
+# In shift the top's earliest arrival left 8.1 ps above a -min of 0, and the slice's own hold allows down to -21.4 ps.
+budget 0.70 {scan_in[*]} {} -5
 budget 0.60 {scan_en scan_mode} {}

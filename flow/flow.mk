@@ -93,27 +93,27 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/$(1)/stamps/floorplan
 	cp $(BUILD_DIR)/$(1)/layout.sdc $$(dir $$@)1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
-$(BUILD_DIR)/$(1)/stamps/place: $$($(1)_RESULTS)/2_floorplan.odb $(PROJECT_DIR)/flow/$(1)/place.mk \
+$(BUILD_DIR)/$(1)/stamps/place: $$($(1)_RESULTS)/2_floorplan.odb $(BUILD_DIR)/$(1)/layout.sdc $(PROJECT_DIR)/flow/$(1)/place.mk \
   $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl FORCE
 	$$(call write_stamp)
 
 $$($(1)_RESULTS)/3_place.odb: $(BUILD_DIR)/$(1)/stamps/place
 	$$($(1)_ORFS) do-place
 
-$(BUILD_DIR)/$(1)/stamps/cts: $$($(1)_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/$(1)/cts.mk \
+$(BUILD_DIR)/$(1)/stamps/cts: $$($(1)_RESULTS)/3_place.odb $(BUILD_DIR)/$(1)/layout.sdc $(PROJECT_DIR)/flow/$(1)/cts.mk \
   $(addprefix $(PROJECT_DIR)/flow/scripts/,pre_cts.tcl post_cts.tcl scan_reorder.tcl) FORCE
 	$$(call write_stamp)
 
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD_DIR)/$(1)/stamps/cts
 	$$($(1)_ORFS) do-cts
 
-$(BUILD_DIR)/$(1)/stamps/route: $$($(1)_RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/$(1)/route.mk FORCE
+$(BUILD_DIR)/$(1)/stamps/route: $$($(1)_RESULTS)/4_cts.odb $(BUILD_DIR)/$(1)/layout.sdc $(PROJECT_DIR)/flow/$(1)/route.mk FORCE
 	$$(call write_stamp)
 
 $$($(1)_RESULTS)/5_route.odb: $(BUILD_DIR)/$(1)/stamps/route
 	$$($(1)_ORFS) do-route
 
-$(BUILD_DIR)/$(1)/stamps/final: $$($(1)_RESULTS)/5_route.odb FORCE
+$(BUILD_DIR)/$(1)/stamps/final: $$($(1)_RESULTS)/5_route.odb $(BUILD_DIR)/$(1)/layout.sdc FORCE
 	$$(call write_stamp)
 
 $$($(1)_RESULTS)/6_final.odb: $(BUILD_DIR)/$(1)/stamps/final
@@ -183,7 +183,7 @@ define eco_rules
 $(1)_ECO = $(BUILD_DIR)/$(1)/eco
 $(1)_ECO_START = $(if $(SPARES_$(1)),$(BUILD_DIR)/$(1)/eco/7_spares,$$($(1)_RESULTS)/6_final)
 
-$(BUILD_DIR)/$(1)/stamps/spares: $$($(1)_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/eco_spares.tcl FORCE
+$(BUILD_DIR)/$(1)/stamps/spares: $$($(1)_RESULTS)/6_final.odb $(BUILD_DIR)/$(1)/layout.sdc $(PROJECT_DIR)/flow/scripts/eco_spares.tcl FORCE
 	$$(call write_stamp,$(SPARES_$(1)))
 
 $$($(1)_ECO)/7_spares.odb: $(BUILD_DIR)/$(1)/stamps/spares
@@ -197,7 +197,8 @@ $$($(1)_ECO)/7_spares.odb: $(BUILD_DIR)/$(1)/stamps/spares
 
 $$($(1)_ECO)/7_spares.spef $$($(1)_ECO)/7_spares.csv: $$($(1)_ECO)/7_spares.odb ;
 
-$(BUILD_DIR)/$(1)/stamps/eco: $$($(1)_ECO_START).odb $$($(1)_ECO_START).spef $(PROJECT_DIR)/flow/scripts/eco.tcl FORCE
+$(BUILD_DIR)/$(1)/stamps/eco: $$($(1)_ECO_START).odb $$($(1)_ECO_START).spef $(BUILD_DIR)/$(1)/layout.sdc \
+  $(PROJECT_DIR)/flow/scripts/eco.tcl FORCE
 	$$(call write_stamp,$(ECO_ROUNDS) $(ECO_ARGS_$(1)))
 
 $$($(1)_ECO)/7_eco.odb: $(BUILD_DIR)/$(1)/stamps/eco

@@ -49,10 +49,14 @@ ECO_ARGS_slice = ECO_HOLD_FLOOR=9
 export CSITX_ROW_CHANNEL_M6 = centre
 
 # Top global route
-# Release 1.3's top ended its global route with no edge over capacity in 30 rounds. The compact top was still
-# clearing its last edges at the crossing then (9 left), so it gets twice as many.
+# Release 1.0's top ended its global route with no edge over capacity in 30 rounds. The compact top was still
+# clearing its last edges where the central channel leaves the crossing then, so it gets twice as many, and the
+# router keeps a tenth of M7 for detailed routing instead of a quarter (12 edges over capacity on one placement
+# became 1).
 ifeq ($(DESIGN_NAME),csitx)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/csitx/fastroute.tcl
+export CSITX_M7_ADJUSTMENT = 0.1
 endif
 
 # Slice layout in the top's GDS

@@ -3,6 +3,34 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 2.0, the compact derivative
+-----------------------------------
+
+Release 2.0 is release 1.3's design laid out again at both levels in 16% less area: the block is 148.24 x 310.70 um
+(46,058 um2) where release 1.3's is 163.468 x 336.08 um, and each slice 66.96 x 134.19 um. Its RTL, function,
+clocks, ports, registers and scan chains are release 1.3's, and ``ID`` reads 0x43535803. Release 1.3 stays
+available, so you choose one of the two. For release 2.0 take every view of both levels anew from
+``build/compact/handoff/slice`` and ``build/compact/handoff/csitx`` (``make compact-handoff``): the outline, the pin
+positions, the netlists and the bump array all differ from release 1.3's. The pins stay on the same edges in the same
+order, and the north edge's pitch is 0.72 um instead of 0.816 um. The tables below give the compact top's pins and
+the spare cells of both levels, and the other sections hold for it with the figures of the README.
+
+The slice of release 2.0 has its own partition constraints, ``constraints/slice_compact.sdc``, which the hand-off
+carries as ``slice.sdc`` with their budget tables before and after the one rebudget
+(``constraints/budget_compact_before.rst`` and ``budget_compact_after.rst``). They keep release 1.0's shares of the
+period and move the -min delays of ``rc_sum``, ``rc_tag``, ``seg_line``, ``seg_step`` and ``scan_in``.
+
+.. include:: csitx_compact_pins.rst
+
+Release 2.0's slice holds 336 spare cells in 21 clusters by the context store, the coder and the packer, and its top
+528 in 33 clusters over the north band and both channels, of the same mix as releases 1.2 and 1.3, placed on each
+routed level ahead of its ECO rounds. ``build/compact/slice/eco/7_spares.csv`` and ``build/compact/csitx/eco/7_spares.csv``
+list every cell.
+
+.. include:: compact_slice_spare_cells.rst
+
+.. include:: compact_top_spare_cells.rst
+
 Release 1.3
 -----------
 

@@ -1,0 +1,153 @@
+Compact derivative (release 2.0)
+================================
+
+The compact derivative lays release 1.3's RTL out again at both levels in an outline of 16% less area: the slice
+is 66.96 x 134.19 um (8,985 um2, goal 9,000) and the assembled block 148.24 x 310.70 um (46,058 um2, goal 46,700,
+height over width 2.10). The outline and the arrangement are derived in the specification's Compact derivative
+section, and the review of that section is in the design review record. Both levels are built by the released
+scripts with the settings of ``flow/compact.mk`` (``make compact``), in ``build/compact``. The figures below come
+from that build with ``THREADS=8`` for the slice and ``THREADS=6`` for the top's last run, and the sign-off
+command's runs with ``-j 8``.
+
+Floorplan trials
+----------------
+
+Every trial ran both levels from synthesis to routing. The first floorplan (A) was the plan as first written:
+the released arrangement in the smaller slice, a 31 um band, 30 rounds of congestion in the top's global route.
+Each trial below changes A as stated and was judged at global route, by the router's count of gcell edges over the
+adjusted capacity (a quarter of each layer is kept for detailed routing) at the end of the first route, and by the
+worst gcell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Slice, first route
+     - Top, first route
+     - Result
+   * - A
+     - the plan as first written
+     - 0 edges, worst 89%
+     - 9 edges, worst 102%, horizontal in the channel between the rows just west of the crossing and vertical
+       at its corners; 8 at the end of the stage; detailed routing clean
+     - flat timing -3.8 ps, see below
+   * - B
+     - A, and a partial blockage holding the channel between the rows to 40% density for 8 um on each side of
+       the crossing
+     - as A
+     - 44 edges, worst 108%
+     - the cells moved into the crossing itself, dropped
+   * - C
+     - A at a placement density of 0.70
+     - as A
+     - 31 edges, worst 107%
+     - dropped
+   * - D
+     - band back to 28 um (the 43.5% that the plan scaled was release 1.0's band before its routing fix), 60
+       rounds, scan-out port buffers
+     - 0 edges
+     - 2 edges, worst 101%, 3 at the end of the stage
+     - kept
+   * - E
+     - D, and the top's M6 straps shifted so that one pair, not two, lies in the channel between the rows
+     - 0 edges
+     - 0 edges, worst 101%; 2 at the end of the stage
+     - kept
+   * - F
+     - E with the slice's setup margin, hold floor and own partition constraints (below)
+     - 0 edges, worst 97%
+     - 15 edges, worst 107%, vertical where the central channel leaves the crossing; 17 at the end of the stage
+     - the slice's views moved the top's placement
+   * - G
+     - F, and the top's router keeps a tenth of M7 instead of a quarter
+     - 0 edges, worst 97%
+     - 4 edges, worst 107%; 1 at the end of the stage; detailed routing clean
+     - released
+
+In A the congestion lay where the four segment ports meet the merge: the channel between the rows carried two
+pairs of the top's M6 straps at the compact height, where release 1.0's carried one, and the segment ports' wires
+enter the crossing through it on the horizontal layers. E centres one pair in that channel, found by query from
+the slices' placement (``CSITX_ROW_CHANNEL_M6``). The vertical congestion at the corners of the crossing moved by
+several edges from run to run with the same settings (0 in E, 15 in F), as it did in release 1.0's trials (0 to
+38). Global route alone on F's placement with 60 and with 100 rounds ended at 12 edges either way, and with M7's
+reserve at a tenth at 1 edge, since M7 carries about 4% of its tracks over the slices and the channels. G takes
+that setting. The released top's first global route ends with 4 edges one track over the adjusted capacity, all at
+the crossing's corners, and the stage with 1; detailed routing ends with no violation at both levels.
+
+.. list-table:: Nets across the central channel just above the crossing (y = 150 um), released layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (y = 163 um)
+     - Compact
+   * - nets whose guides cross the line
+     - 372
+     - 397
+   * - free vertical tracks in the channel (M3, M5, M7)
+     - 603
+     - 610
+   * - placed cells in the band, upper channel, row channel, lower channel
+     - 22.0%, 49.6%, 29.7%, 24.0%
+     - 25.6%, 51.6%, 32.5%, 27.5%
+
+Timing closure
+--------------
+
+A's slice met setup by +24.6 ps alone in the flow, and flat timing of the assembled block read its worst path at
+-3.8 ps (``u_slice1/u_quant.pixel[0]`` to ``u_context.s3_residual[7]``, prediction to context). Flat timing reads
+a slice's own paths lower than the slice alone, since clock reconvergence is credited differently and the timer
+adds delay where a full adder's inputs switch together (``runs/release_1_1.rst``). The compact slice's flow now
+repairs setup with 40 ps in hand, and its ECO rounds repair hold up to 9 ps, as release 1.3's did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - Released (G)
+   * - slice setup / fast hold alone, in the flow
+     - +24.6 / +10.0 ps
+     - +62.6 / +11.8 ps (hold after the ECO round)
+   * - flat setup, func at slow
+     - -3.8 ps
+     - +62.2 ps
+   * - flat hold at fast, func / shift
+     - +8.9 ps / not kept
+     - +7.3 / +5.3 ps
+
+Partition constraints
+---------------------
+
+The released ``constraints/slice.sdc`` was tried unchanged first. Its budget table on the derivative
+(``constraints/budget_compact_before.rst``) kept every setup share inside its window in all four instances, but the
+top's hold margin of ``rc_sum`` fell to -7 and -6 ps in ``u_slice0`` and ``u_slice1``, whose path to the rate
+controller is short. A first change moved that group's -min delay alone, and the derivative laid out again with it
+left ``seg_step`` at -2 ps in ``u_slice1``, so that change was replaced before release by one rebudget of every
+group whose -min of 0 lay less than 15 ps inside either end of its hold window in the table before it: each went
+to the middle of its window, rounded to 5 ps (``rc_sum`` -20, ``rc_tag``, ``seg_line`` and ``seg_step`` -10,
+``scan_in`` -5 ps). The shares stay release 1.0's. ``constraints/slice_compact.sdc`` is the derivative's own set,
+and the released set is unchanged.
+
+::
+
+  budget table: rc_sum falls short of its committed budget, 2 negative margin(s)
+  budget table: FAIL, 2 figures are negative with the committed budgets (51 s)
+  ...
+  budget table: PASS, every instance keeps non-negative slack with the committed budgets, in 39 s
+
+After the rebudget every margin of every port in every instance is non-negative, 11 ps at the least
+(``constraints/budget_compact_after.rst``, ``make compact-budget-check``).
+
+What failed or went unchecked
+-----------------------------
+
+* The first compact slice failed the sign-off command's port-buffer check on ``scan_out[0]``: its chain ended on a
+  flop that also drives logic, and the placement's port buffering left that port out. The scan stitch now buffers
+  such a port. The floorplan and targets checks took the core from the rows alone and failed on the compact slice,
+  whose line-buffer column spans the rows' height on the east edge; they now take the rows and the macros.
+* The first global route of the released top ends with 4 edges over the adjusted capacity, not none. The plan asked
+  for none; the count moves by several edges from run to run at the crossing's corners, and detailed routing clears
+  them in every run.
+* A trial at a placement density of 0.60 did not reach global route (a build fault in the trial's folder) and was
+  not repeated.

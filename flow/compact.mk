@@ -44,6 +44,13 @@ endif
 # up to 9 ps, as in release 1.3.
 ECO_ARGS_slice = ECO_HOLD_FLOOR=9
 
+# Top reset bypasses
+# Synthesis of release 1.3's top builds the core reset's test bypass with a consensus term, which the sign-off
+# crossing check follows as a path of the raw reset, so the floorplan rebuilds it as a plain multiplexer.
+ifeq ($(DESIGN_NAME),csitx)
+export CSITX_PLAIN_RESET_BYPASS = 1
+endif
+
 # Top power grid
 # The channel between the rows keeps one M6 pair where it would hold two, as released, at this height.
 export CSITX_ROW_CHANNEL_M6 = centre

@@ -55,5 +55,74 @@ foreach names $groups {
 }
 puts "top pins: [llength $south] south, $north north on $layer, pitch $pitch um"
 
+# Build the reset bypasses as plain multiplexers
+# Synthesis can build a reset synchronizer's test bypass with the consensus term of the multiplexer (an OA222 or
+# AO222 that also ANDs the raw reset with the synchronized one). With scan_mode held at 0 that term cannot pass the
+# raw reset, but the sign-off crossing check follows it as an unsynchronized reset path. With CSITX_PLAIN_RESET_BYPASS
+# set, each such gate is rebuilt as the AO22 that releases 1.0 to 1.3 have, on the same nets.
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { return "NULL" }
+  return [$iterm getNet]
+}
+proc inverted {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      return [net_of [$iterm getInst] A]
+    }
+  }
+  return "NULL"
+}
+if {[info exists ::env(CSITX_PLAIN_RESET_BYPASS)] && $::env(CSITX_PLAIN_RESET_BYPASS) ne ""} {
+  set select [[$block findBTerm scan_mode] getNet]
+  set rebuilt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(OA|AO)222} $master -> kind]} continue
+    set pairs [lmap group {A B C} { list [net_of $inst ${group}1] [net_of $inst ${group}2] }]
+    set raw "NULL"
+    set synced "NULL"
+    set inverse "NULL"
+
+    # Find the select and its inverse in two pairs
+    foreach pair $pairs {
+      foreach {one two} [list [lindex $pair 0] [lindex $pair 1] [lindex $pair 1] [lindex $pair 0]] {
+        if {$one eq $select} { set chosen_by_select $two }
+        if {$one ne "NULL" && [inverted $one] eq $select} { set inverse $one; set chosen_by_inverse $two }
+      }
+    }
+    if {$inverse eq "NULL" || ![info exists chosen_by_select] || ![info exists chosen_by_inverse]} {
+      unset -nocomplain chosen_by_select chosen_by_inverse
+      continue
+    }
+
+    # OA222 passes the inverse's partner when the select is 1, AO222 the select's partner
+    if {$kind eq "OA"} {
+      set raw $chosen_by_inverse
+      set synced $chosen_by_select
+    } else {
+      set raw $chosen_by_select
+      set synced $chosen_by_inverse
+    }
+    unset chosen_by_select chosen_by_inverse
+    set consensus [lsort [list $raw $synced]]
+    if {[llength [lsearch -all -exact [lmap pair $pairs { lsort $pair }] $consensus]] != 1} continue
+
+    # Rebuild it as select ? raw : synced
+    set output [net_of $inst Y]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x2_ASAP7_75t_R] "${name}_bypass"]
+    [$mux findITerm A1] connect $select
+    [$mux findITerm A2] connect $raw
+    [$mux findITerm B1] connect $inverse
+    [$mux findITerm B2] connect $synced
+    [$mux findITerm Y] connect $output
+    puts "top reset bypass: $master $name rebuilt as AO22 on [$raw getName] and [$synced getName]"
+    incr rebuilt
+  }
+  puts "top reset bypass: $rebuilt gates rebuilt"
+}
+
 # Swap flops for scan flops
 source $::env(PROJECT_DIR)/flow/scripts/scan_swap.tcl

@@ -44,6 +44,12 @@ endif
 # up to 9 ps, as in release 1.3.
 ECO_ARGS_slice = ECO_HOLD_FLOOR=9
 
+# Top segment step reports
+# The top's paths from a slice's seg_step to the merge are short, and on the layout before this stage the top's side
+# of their hold budget fell 2 ps short in u_slice0 and u_slice2 (constraints/budget_compact_after.rst). The top's ECO
+# stage gives each such net one buffer after the slice pin.
+ECO_ARGS_csitx = ECO_PAD_PINS="u_slice*/seg_step*" ECO_PAD_CELL=BUFx2_ASAP7_75t_R
+
 # Top reset bypasses
 # Synthesis of release 1.3's top builds the core reset's test bypass with a consensus term, which the sign-off
 # crossing check follows as a path of the raw reset, so the floorplan rebuilds it as a plain multiplexer.

@@ -63,6 +63,11 @@ worst gcell.
      - F, and the top's router keeps a tenth of M7 instead of a quarter
      - 0 edges, worst 97%
      - 4 edges, worst 107%; 1 at the end of the stage; detailed routing clean
+     - kept
+   * - H
+     - G, and the reset bypasses rebuilt as plain multiplexers (below)
+     - as G
+     - 5 edges, worst 103%; 3 at the end of the stage; detailed routing clean
      - released
 
 In A the congestion lay where the four segment ports meet the merge: the channel between the rows carried two
@@ -72,10 +77,10 @@ the slices' placement (``CSITX_ROW_CHANNEL_M6``). The vertical congestion at the
 several edges from run to run with the same settings (0 in E, 15 in F), as it did in release 1.0's trials (0 to
 38). Global route alone on F's placement with 60 and with 100 rounds ended at 12 edges either way, and with M7's
 reserve at a tenth at 1 edge, since M7 carries about 4% of its tracks over the slices and the channels. G takes
-that setting. The released top's first global route ends with 4 edges one track over the adjusted capacity, all at
-the crossing's corners, and the stage with 1; detailed routing ends with no violation at both levels.
+that setting. The released top (H) ends its first global route with 5 edges one track over the adjusted capacity,
+all at the crossing's corners, and the stage with 3; detailed routing ends with no violation at both levels.
 
-.. list-table:: Nets across the central channel just above the crossing (y = 150 um), released layout
+.. list-table:: Nets across the central channel just above the crossing (y = 150 um), released layout (H)
    :header-rows: 1
 
    * - Figure
@@ -83,13 +88,16 @@ the crossing's corners, and the stage with 1; detailed routing ends with no viol
      - Compact
    * - nets whose guides cross the line
      - 372
-     - 397
+     - 353
    * - free vertical tracks in the channel (M3, M5, M7)
      - 603
      - 610
+   * - guide crossings per free track, M3 / M5 / M7
+     - not recorded
+     - 0.61 / 0.61 / 0.60
    * - placed cells in the band, upper channel, row channel, lower channel
      - 22.0%, 49.6%, 29.7%, 24.0%
-     - 25.6%, 51.6%, 32.5%, 27.5%
+     - 26.3%, 50.5%, 32.8%, 27.2%
 
 Timing closure
 --------------
@@ -105,7 +113,7 @@ repairs setup with 40 ps in hand, and its ECO rounds repair hold up to 9 ps, as 
 
    * - Figure
      - A
-     - Released (G)
+     - Released (H)
    * - slice setup / fast hold alone, in the flow
      - +24.6 / +10.0 ps
      - +62.6 / +11.8 ps (hold after the ECO round)
@@ -114,7 +122,7 @@ repairs setup with 40 ps in hand, and its ECO rounds repair hold up to 9 ps, as 
      - +62.2 ps
    * - flat hold at fast, func / shift
      - +8.9 ps / not kept
-     - +7.3 / +5.3 ps
+     - +10.1 / +10.1 ps
 
 Partition constraints
 ---------------------
@@ -139,6 +147,29 @@ and the released set is unchanged.
 After the rebudget every margin of every port in every instance is non-negative, 11 ps at the least
 (``constraints/budget_compact_after.rst``, ``make compact-budget-check``).
 
+Reset bypass
+------------
+
+The top's first sign-off run with ``--record`` failed the crossing check on ``rst_core_n``:
+
+::
+
+  FAIL  crossings    14 of 15 items passed, 147 s
+        fail reset/rst_core_n: rst_core_n to g_rate[0].u_rate.change: logic between stage 1 (g_rate[0].u_rate.change)
+        and g_rate[0].u_rate.rc_step_valid takes u_pixel_in.near_frame_start[0] ... and 203 more
+
+Release 1.3's sources synthesized afresh give the core reset synchronizer's test bypass
+(``scan_mode ? rst_n_async : stage2_n``) as one OA222, ``(~scan_mode | rst) & (scan_mode | synced) & (rst | synced)``,
+with the multiplexer's consensus term. With ``scan_mode`` held at 0 the term passes nothing, but the check follows
+it as a path of the raw reset into every flop that the core reset clears. Releases 1.0 to 1.3 have an AO22 there,
+which the ECOs of releases 1.1 and 1.2 kept from release 1.0's synthesis for this reason. Banning OA222 and AO222 in
+a trial synthesis gave the same term as an AO21, so the top's floorplan now finds each such gate by its nets
+(``CSITX_PLAIN_RESET_BYPASS``) and rebuilds it as the AO22 on the same nets: the core reset's and the register
+reset's. The equivalence checker proves the layout's netlist equal to release 1.3's RTL, and the crossing check
+passes 15 of 15. The top was laid out again with it: its first global route ended with 5 edges over the adjusted
+capacity and the stage with 3, and detailed routing with no violation. Flat timing on it gives +62.2 ps of setup and
++10.1 ps of hold at the fast corner in both modes.
+
 What failed or went unchecked
 -----------------------------
 
@@ -146,8 +177,12 @@ What failed or went unchecked
   flop that also drives logic, and the placement's port buffering left that port out. The scan stitch now buffers
   such a port. The floorplan and targets checks took the core from the rows alone and failed on the compact slice,
   whose line-buffer column spans the rows' height on the east edge; they now take the rows and the macros.
-* The first global route of the released top ends with 4 edges over the adjusted capacity, not none. The plan asked
+* The first global route of the released top ends with 5 edges over the adjusted capacity, not none. The plan asked
   for none; the count moves by several edges from run to run at the crossing's corners, and detailed routing clears
   them in every run.
 * A trial at a placement density of 0.60 did not reach global route (a build fault in the trial's folder) and was
   not repeated.
+* The project's changed checks were each seen to fail on a bad input: ``check-release13-defs`` on a hash list with
+  one hash changed (``FAILED`` for the slice's DEF, exit 1), ``scripts/check_targets.py`` on the compact layout with
+  ``--utilization 53`` (``FAIL  slice utilization 53% +/- 2 points  66.4%``), and ``scripts/check_floorplan.py`` on
+  the compact placed slice with the released bounds (``MISS  utilization ... 64.8% (47% to 59%)``).

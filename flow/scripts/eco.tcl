@@ -108,6 +108,26 @@ proc repair_round {round found} {
   lassign [snapshot $block] cells nets
   global_route -start_incremental
 
+  # Pad the nets out of hardened blocks' pins that ECO_PAD_PINS names
+  if {[dict exists $found pad]} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set named 0
+        foreach pattern $::env(ECO_PAD_PINS) {
+          if {[string match $pattern $pin]} { set named 1 }
+        }
+        if {!$named} continue
+        set label [string map {/ _ [ _ ] ""} $pin]
+        insert_buffer -buffer_cell $::env(ECO_PAD_CELL) -net [$net getName] -buffer_name pad_$label -net_name pad_${label}_net
+        puts "eco: round $round: pad $pin with $::env(ECO_PAD_CELL)"
+      }
+    }
+  }
+
   # Give slack away for power, or repair slew, capacitance and fanout, then setup and hold
   if {[dict exists $found recover]} {
     repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN)
@@ -233,6 +253,17 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne ""} {
   incr round
   puts "eco: round $round: recover power on $::env(ECO_RECOVER_POWER)% of the paths, keeping $::env(ECO_RECOVER_MARGIN) ps"
   repair_round $round [dict create recover 1 setup 0 hold 0 slew 0 capacitance 0 fanout 0]
+  set found [count_violations "round $round"]
+  set left [tcl::mathop::+ {*}[dict values $found]]
+}
+
+# Pad block outputs, where asked
+# Each net out of a block pin that ECO_PAD_PINS names gets one buffer after the pin. Its delay goes to the top's side
+# of those ports' hold budgets, where the top's own paths are short, and the rounds below repair what it breaks.
+if {[info exists ::env(ECO_PAD_PINS)] && $::env(ECO_PAD_PINS) ne ""} {
+  incr round
+  puts "eco: round $round: pad the nets of $::env(ECO_PAD_PINS)"
+  repair_round $round [dict create pad 1 setup 0 hold 0 slew 0 capacitance 0 fanout 0]
   set found [count_violations "round $round"]
   set left [tcl::mathop::+ {*}[dict values $found]]
 }

@@ -63,6 +63,22 @@ csitx_1_3,setup_slack_ns,0.150493
 csitx_1_3,synth_cells,10884
 csitx_1_3,timed_endpoints,17734
 csitx_1_3,wire_length_um,127754
+csitx_compact,bench_cycles,35483
+csitx_compact,bench_pixels_per_cycle,3.973
+csitx_compact,cell_area_um2,2840.46
+csitx_compact,core_area_um2,44062.4
+csitx_compact,die_area_um2,46058.2
+csitx_compact,die_aspect,2.09593
+csitx_compact,excepted_endpoints,670
+csitx_compact,exceptions,20
+csitx_compact,hold_slack_ns,0.009793
+csitx_compact,max_delays_ns,1.111
+csitx_compact,period_ns,1.111
+csitx_compact,power_mw,4.00715
+csitx_compact,setup_slack_ns,0.210952
+csitx_compact,synth_cells,10843
+csitx_compact,timed_endpoints,17733
+csitx_compact,wire_length_um,121926
 slice,bench_cycles,35483
 slice,bench_pixels_per_cycle,3.973
 slice,cell_area_um2,2771.15
@@ -91,3 +107,17 @@ slice_1_3,setup_slack_ns,0.046297
 slice_1_3,synth_cells,12040
 slice_1_3,timed_endpoints,22594
 slice_1_3,wire_length_um,88451.7
+slice_compact,bench_cycles,35483
+slice_compact,bench_pixels_per_cycle,3.973
+slice_compact,cell_area_um2,2830.56
+slice_compact,core_area_um2,6081.57
+slice_compact,die_area_um2,8985.36
+slice_compact,excepted_endpoints,0
+slice_compact,exceptions,2
+slice_compact,hold_slack_ns,0.011464
+slice_compact,period_ns,1.111
+slice_compact,power_mw,12.8232
+slice_compact,setup_slack_ns,0.070315
+slice_compact,synth_cells,12040
+slice_compact,timed_endpoints,22594
+slice_compact,wire_length_um,93255.1

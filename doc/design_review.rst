@@ -734,8 +734,10 @@ every item before the final layout, and R1, R6 and R7 got the runs named.
        to 11%, so about 413 crossings meet 452 tracks that detailed routing can fill (91%), and release 1.0's
        trials moved between 0 and 38 edges over capacity.
      - note
-     - The top's first global route must end with no edge over capacity before detailed routing.
-     - the compact top's global route (``runs/compact.rst``, trials A to E)
+     - The top's first global route is to end with no edge over capacity before detailed routing. Trial E did; the
+       released top ends with 5 edges one track over, at the crossing's corners, and routes without a violation.
+       Listed as open in the README.
+     - the compact top's global route (``runs/compact.rst``, trials A to H)
    * - R7
      - The plan had no routing check for the slice. The same nets in 18% less area would take release 1.0's worst
        gcell of 93% to about 103%.

@@ -65,7 +65,8 @@ worst gcell.
      - 4 edges, worst 107%; 1 at the end of the stage; detailed routing clean
      - kept
    * - H
-     - G, and the reset bypasses rebuilt as plain multiplexers (below)
+     - G, the reset bypasses rebuilt as plain multiplexers and the top's ``seg_step`` nets padded in its ECO stage
+       (below)
      - as G
      - 5 edges, worst 103%; 3 at the end of the stage; detailed routing clean
      - released
@@ -144,7 +145,11 @@ and the released set is unchanged.
   ...
   budget table: PASS, every instance keeps non-negative slack with the committed budgets, in 39 s
 
-After the rebudget every margin of every port in every instance is non-negative, 11 ps at the least
+The set stayed as it is after that. The top's later layouts moved the top's side of ``seg_step``'s hold budget,
+whose paths from the slices to the merge are short: the layout with the rebuilt reset bypasses (H, below) left it
+at -2 ps in ``u_slice0`` and ``u_slice2`` (flat hold +64 ps there). The top's ECO stage now gives each of the twelve
+``seg_step`` nets one buffer after the slice pin (``ECO_PAD_PINS``), which leaves setup and hold in the flow
+unchanged, and every margin of every port in every instance is then non-negative, 8 ps at the least
 (``constraints/budget_compact_after.rst``, ``make compact-budget-check``).
 
 Reset bypass
@@ -180,6 +185,10 @@ What failed or went unchecked
 * The first global route of the released top ends with 5 edges over the adjusted capacity, not none. The plan asked
   for none; the count moves by several edges from run to run at the crossing's corners, and detailed routing clears
   them in every run.
+* ``scripts/congestion_map.py`` counts 59 gcell edges above 100% on the released top, every one of them in the last
+  gcell row along the north edge, which the die's height leaves 0.05 um tall; the script counts the few tracks of
+  that partial row where the router does not. The router's own counts are the figures above, and the picture
+  (``doc/images/csitx_compact_congestion.png``) shows that row.
 * A trial at a placement density of 0.60 did not reach global route (a build fault in the trial's folder) and was
   not repeated.
 * The project's changed checks were each seen to fail on a bad input: ``check-release13-defs`` on a hash list with

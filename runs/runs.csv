@@ -56,3 +56,15 @@ record_csitx_1_3,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--record on releas
 release_slice_1_3,slice,sign-off,0.0463,0.000,0.0112,0,0,2820,"--release for release 1.3: SIGNOFF PASS with 30 checks, record 16 of 16"
 release_csitx_1_3,csitx,sign-off,0.1505,0.000,0.0038,0,0,2815,"--release for release 1.3: SIGNOFF PASS with 30 checks, record 18 of 18; power 55.445 mW"
 make_signoff_5,both,sign-off,0.0281,0.000,0.0041,0,0,,"fresh clone of b6f4de9 (release 1.3): 17 passed, 0 failed in 78.6 min; figures as the README"
+compact_A_slice,slice,ECO,0.0327,0.000,0.0076,0,0,,"compact trial A: slice 66.96 x 134.19 um with the released SRAM arrangement; flow timing; scan_out[0] without a port buffer"
+compact_A_csitx,csitx,ECO,0.1856,0.000,0.0083,9,0,,"compact trial A: band 31 um, 30 congestion rounds; 9 edges over at the first global route; flat setup -3.8 ps"
+compact_B_csitx,csitx,global route,,,,44,,,"compact trial B: A with a 40% partial blockage 8 um each side of the crossing in the row channel; dropped"
+compact_C_csitx,csitx,global route,,,,31,,,"compact trial C: A at placement density 0.70; dropped"
+compact_D_csitx,csitx,global route,,,,2,,,"compact trial D: band 28 um, 60 rounds, scan-out port buffers; 3 edges at the end of the stage"
+compact_E_csitx,csitx,detailed route,,,,0,0,,"compact trial E: D with one M6 pair centred in the row channel; 2 edges at the end of the stage"
+compact_F_csitx,csitx,detailed route,,,,15,0,,"compact trial F: E with the slice's setup margin, hold floor and own constraints; 17 edges at the end of the stage"
+compact_G_slice,slice,ECO,0.0626,0.000,0.0118,0,0,,"compact released slice: 40 ps setup margin, 9 ps hold floor, slice_compact.sdc; flow timing"
+compact_G_csitx,csitx,ECO,0.2396,0.000,0.0057,4,0,,"compact released top: M7 reserve a tenth; 1 edge at the end of the stage; flat setup +62.2 ps, hold +7.3 ps func and +5.3 ps shift at fast"
+compact_H_csitx,csitx,ECO,0.2043,0.000,0.0101,5,0,,"compact released top: reset bypasses rebuilt as AO22, 12 seg_step nets padded in the ECO stage; 3 edges at the end of the global-route stage; flat setup +62.2 ps, hold +10.1 ps at fast in both modes"
+record_slice_compact,slice,sign-off,0.0703,0.000,0.0115,0,0,2831,"--record on the compact slice: SIGNOFF PASS with 28 checks, 14 figures written; power 12.823 mW, IR 0.47%"
+record_csitx_compact,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on the compact top: 28 passed, levels failed (the slice's GDS had been merged again since its run), 16 figures written; IR 0.68%"

@@ -175,6 +175,101 @@ passes 15 of 15. The top was laid out again with it: its first global route ende
 capacity and the stage with 3, and detailed routing with no violation. Flat timing on it gives +62.2 ps of setup and
 +10.1 ps of hold at the fast corner in both modes.
 
+Sign-off
+--------
+
+Both levels were run with ``--record`` and then ``--release`` on the released layouts (H), the slice first, since
+the top's levels check reads the slice's own run on the same GDS. The top's first record run failed that check,
+because the slice's GDS had been merged again after its run; the slice was run again with ``--release`` and the top
+recorded once more.
+
+::
+
+  SIGNOFF PASS slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS csitx_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - setup / hold slack in sign-off
+     - +70.3 / +11.5 ps
+     - +211.0 / +9.8 ps
+   * - static IR drop, share
+     - 0.47%, 1.0%
+     - 0.74%, 2.0%
+   * - power on the workload
+     - 12.823 mW
+     - 55.300 mW with four slices
+   * - coverage, lines / branches
+     - 99.54% / 99.47%
+     - 98.98% / 97.38%
+   * - mutants caught, general / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - cells placed
+     - 14,111
+     - 17,731 (74,175 with the slices)
+
+The project's own checks on the same layouts (``make signoff-compact``) passed:
+
+::
+
+  check_floorplan: 0 misses                                   (slice and top, placed)
+  equivalence: PASSED, csitx_slice equal to its RTL, proved in 10.0 s
+  equivalence: PASSED, csitx equal to its RTL, proved in 5.0 s
+  flat timing: PASS in func and shift at slow and fast       (+62.2 ps setup, +10.1 ps hold at fast)
+  budget table: PASS, every instance keeps non-negative slack with the committed budgets, in 51 s
+  scan shift: csitx: PASS, 0 misses, simulation 4 s           (eleven chains, lengths as release 1.3's)
+  four state: PASS, 0 of 3 runs failed
+  check_targets: 0 targets missed
+  reset crossings: PASS, 2 listed crossings, 4326 flops checked against 3 resets in 8.6 s
+  power breakdown: PASS, every instance read and every figure matched
+  release 1.3: build/release_1_3/slice/7_eco.def: OK, build/release_1_3/eco/7_eco.def: OK
+
+Power
+-----
+
+``make compact-power`` groups both levels' sign-off power runs by unit and kind, as ``make release13-power`` does
+for release 1.3, on the same workload. The slice draws 12.823 mW where release 1.3's draws 12.855 mW (-0.25%), and
+the block 55.300 mW where release 1.3's draws 55.445 mW (-0.26%; the spine 4.007 mW against 4.025 mW). The change stays far under 5%, and the slice's breakdown shows where it lies: the clock
+tree draws 0.029 mW less on its shorter wires, the context store 0.019 mW more after the setup repair's larger cells,
+and the cells that the breakdown gives to the three line-buffer wrappers move between them (-0.014 mW together).
+The SRAMs (6.471 mW), the running length sum (2.256 mW) and the other units stay within 0.01 mW.
+
+.. list-table:: Slice power by unit, release 1.3 and the compact derivative (mW, sign-off power runs)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3
+     - Compact
+   * - SRAM macros, with 1.2 mW each
+     - 6.471
+     - 6.471
+   * - ``u_ratesum``
+     - 2.255
+     - 2.256
+   * - clock tree
+     - 1.531
+     - 1.502
+   * - ``u_context``
+     - 0.831
+     - 0.850
+   * - line-buffer wrappers and ``u_linebuf``
+     - 0.609
+     - 0.590
+   * - other units, ports and unloaded cells
+     - 1.158
+     - 1.154
+   * - total
+     - 12.855
+     - 12.823
+
 What failed or went unchecked
 -----------------------------
 

@@ -68,3 +68,6 @@ compact_G_csitx,csitx,ECO,0.2396,0.000,0.0057,4,0,,"compact released top: M7 res
 compact_H_csitx,csitx,ECO,0.2043,0.000,0.0101,5,0,,"compact released top: reset bypasses rebuilt as AO22, 12 seg_step nets padded in the ECO stage; 3 edges at the end of the global-route stage; flat setup +62.2 ps, hold +10.1 ps at fast in both modes"
 record_slice_compact,slice,sign-off,0.0703,0.000,0.0115,0,0,2831,"--record on the compact slice: SIGNOFF PASS with 28 checks, 14 figures written; power 12.823 mW, IR 0.47%"
 record_csitx_compact,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on the compact top: 28 passed, levels failed (the slice's GDS had been merged again since its run), 16 figures written; IR 0.68%"
+record_csitx_compact_2,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on the compact top after the slice's release run: SIGNOFF PASS with 29 checks, 16 figures written; power 55.300 mW with four slices of 12.823 mW, IR 0.74%"
+release_slice_compact,slice,sign-off,0.0703,0.000,0.0115,0,0,2831,"--release for release 2.0: SIGNOFF PASS with 29 checks, record 16 of 16"
+release_csitx_compact,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for release 2.0: SIGNOFF PASS with 30 checks, record 18 of 18, levels 1 of 1; power 55.300 mW"

@@ -74,7 +74,7 @@ csitx_compact,exceptions,20
 csitx_compact,hold_slack_ns,0.009793
 csitx_compact,max_delays_ns,1.111
 csitx_compact,period_ns,1.111
-csitx_compact,power_mw,4.00715
+csitx_compact,power_mw,55.3001
 csitx_compact,setup_slack_ns,0.210952
 csitx_compact,synth_cells,10843
 csitx_compact,timed_endpoints,17733

@@ -71,3 +71,4 @@ record_csitx_compact,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on th
 record_csitx_compact_2,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on the compact top after the slice's release run: SIGNOFF PASS with 29 checks, 16 figures written; power 55.300 mW with four slices of 12.823 mW, IR 0.74%"
 release_slice_compact,slice,sign-off,0.0703,0.000,0.0115,0,0,2831,"--release for release 2.0: SIGNOFF PASS with 29 checks, record 16 of 16"
 release_csitx_compact,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for release 2.0: SIGNOFF PASS with 30 checks, record 18 of 18, levels 1 of 1; power 55.300 mW"
+make_signoff_compact,both,sign-off,0.0622,0.000,0.0101,5,0,,"fresh clone of 32ab6f1 (inputs of release 2.0): 16 passed, 1 failed (the top's stale power record at that commit) in 104.3 min; DEFs and figures as the README"

@@ -29,7 +29,7 @@ to 1.3 from their commits for the last step. The run took 104.3 minutes and ende
 
 The one failure is the record at commit 32ab6f1. The top's first record run had failed its levels check, so the
 power it recorded was the spine's alone (4.007 mW); the run that followed it recorded 55.300 mW, which release 2.0's
-commit carries. The clone's top measured 55.3 mW, as the release run did. The top's sign-off alone was started again in the same clone after checking out ba5f614, which rebuilt nothing; it had passed every check up to the gate-level simulation (lvs, slack, corners, ir, power, bench, coverage, gatesim) when this record was written, and its drc, mutants and record checks had not finished.
+commit carries. The clone's top measured 55.3 mW, as the release run did. The top's sign-off alone was then run again in the same clone after checking out ba5f614, which rebuilt nothing, and passed with its record: ``SIGNOFF PASS csitx_compact: 29 passed``, ``PASS  record  18 of 18 items passed``, ``PASS  levels  1 of 1 items passed``.
 
 Both final DEFs of the clone equal those of the release build byte for byte, and so do release 1.3's, which the
 clone rebuilt from releases 1.0 to 1.2. Every figure equals the README's:

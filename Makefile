@@ -42,11 +42,12 @@ function-csitx-1-3: release13-sources
 # runs on release 1.3's sources at the top, whose coverage and mutants span the slice's RTL too. The slice's own
 # function checks on them (make function-slice-1-3) take another eight minutes, which would take CI past 20, and run
 # in make signoff with the slice's sign-off. The frozen sources are release 1.0's (make function-slice and
-# function-csitx run them). The compact derivative's slice is placed and its floorplan checked as well.
+# function-csitx run them). The compact derivative's slice is placed and its floorplan checked as well, and the GDS
+# date script runs on its cases.
 CI_WORK = $(CI_DIR)/work
 CI_STAGES = model-test function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan \
-  compact-place-slice compact-check-floorplan-slice
+  compact-place-slice compact-check-floorplan-slice test-gds-dates
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
@@ -918,6 +919,12 @@ release13-power:
 	  --output $(RELEASE13_DIR)/power_slice.rst
 	$(POWER_BREAKDOWN) --run $(RELEASE13_DIR)/signoff_csitx --block csitx_slice=$(RELEASE13_DIR)/signoff_slice/report.json \
 	  --title "Top, release 1.3" --output $(RELEASE13_DIR)/power_csitx.rst
+
+# GDS dates on broken files
+# Two small libraries written at different times must come out equal, and each broken file must fail.
+.PHONY: test-gds-dates
+test-gds-dates:
+	python3 $(PROJECT_DIR)/tests/cases/gds_dates/run_cases.py --folder $(BUILD_DIR)/gds_dates_cases
 
 # Power breakdown on broken copies
 # Copies of the slice's power run, each broken in one way, must fail the breakdown with the expected reason.

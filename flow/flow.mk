@@ -221,6 +221,25 @@ $$($(1)_ECO)/7_eco.gds: $$($(1)_ECO)/7_eco.odb $(2)
 	  $(if $(2),ADDITIONAL_GDS="$(2)") do-klayout_tech do-klayout do-gds-merged > $$($(1)_ECO)/merge.log 2>&1 \
 	  || { tail -20 $$($(1)_ECO)/merge.log; exit 1; }
 	cp $$($(1)_ECO)/gds/6_1_merged.gds $$@
+	python3 $(PROJECT_DIR)/scripts/gds_dates.py $$@
+
+# Repeated merges
+# The layout is merged twice more from the same DEF and GDS, and both copies must equal the level's GDS byte for byte.
+.PHONY: check-gds-merge-$(1)
+check-gds-merge-$(1): $$($(1)_ECO)/7_eco.gds
+	@for copy in 1 2; do \
+	  rm -rf $$($(1)_ECO)/merge_$$$$copy; mkdir -p $$($(1)_ECO)/merge_$$$$copy; \
+	  cp $$($(1)_ECO)/7_eco.def $$($(1)_ECO)/merge_$$$$copy/6_final.def; \
+	  $$($(1)_ORFS) RESULTS_DIR=$$($(1)_ECO)/merge_$$$$copy OBJECTS_DIR=$$($(1)_ECO)/merge_$$$$copy \
+	    LOG_DIR=$$($(1)_ECO)/merge_$$$$copy $(if $(2),ADDITIONAL_GDS="$(2)") do-klayout_tech do-klayout do-gds-merged \
+	    > $$($(1)_ECO)/merge_$$$$copy.log 2>&1 || { tail -20 $$($(1)_ECO)/merge_$$$$copy.log; exit 1; }; \
+	  python3 $(PROJECT_DIR)/scripts/gds_dates.py $$($(1)_ECO)/merge_$$$$copy/6_1_merged.gds || exit 1; \
+	  sleep 2; \
+	done
+	@cd $$($(1)_ECO) && sha256sum 7_eco.gds merge_1/6_1_merged.gds merge_2/6_1_merged.gds
+	@cmp $$($(1)_ECO)/merge_1/6_1_merged.gds $$($(1)_ECO)/merge_2/6_1_merged.gds && \
+	  cmp $$($(1)_ECO)/7_eco.gds $$($(1)_ECO)/merge_1/6_1_merged.gds && \
+	  echo "gds merge: $(1): two more merges equal 7_eco.gds byte for byte"
 
 .PHONY: eco-$(1)
 eco-$(1): $$($(1)_ECO)/7_eco.gds

@@ -706,27 +706,29 @@ The 256 lengths are held in place, one entry of six flops each, and a write poin
 
 ``rc_sum``, ``rc_valid``, ``rc_tag`` and ``window_full`` keep release 2.0's registers and equations unchanged, so the slice's ports see the same values in the same cycles and the eight-cycle rate loop is untouched. After n valid pixels, entry (``position`` - 1 - i) mod 256 holds what release 2.0's ``history[i]`` holds, for every i below n and 256.
 
-The entries are arranged as 16 banks of 16 entries: entry 16b + e is entry e of bank b, so ``position[7:4]`` names the bank and ``position[3:0]`` the entry in it.
+The entries are arranged as 16 banks of 16 entries: entry 16e + b is entry e of bank b, so ``position[3:0]`` names the bank and ``position[7:4]`` the entry in it. Each bank is then one subtree of the read below, whose first four levels choose by ``position[7:4]``, so a bank's flops, gates and the first levels of its read can be placed together.
 
 Clock gates
 ~~~~~~~~~~~
 
 The gates stay behind the clock-gate wrapper (``clock_gate``), each with ``scan_mode`` as its test enable, in two levels:
 
-* 16 bank gates on ``clk``, bank b's enabled by ``s4_valid`` and ``position[7:4]`` = b;
-* 256 entry gates, 16 on each bank's gated clock, entry e's enabled by ``position[3:0]`` = e. The 16 decoded lines of ``position[3:0]`` are shared by all banks;
+* 16 bank gates on ``clk``, bank b's enabled by ``s4_valid`` and ``position[3:0]`` = b;
+* 256 entry gates, 16 on each bank's gated clock, entry e's enabled by ``position[7:4]`` = e. The 16 decoded lines of ``position[7:4]`` are shared by all banks;
 * each entry's six flops on its entry gate.
 
 At a cycle with ``s4_valid``, the 16 bank gates see the edge and one passes it, that bank's 16 entry gates see it and one passes it, and six entry flops take the length. ``position``, ``rc_sum``, ``rc_tag``, ``window_full`` and ``rc_valid`` see every edge of ``clk`` as in release 2.0 (``rc_valid`` takes ``s4_valid`` at every cycle; the others hold without ``s4_valid``). At a cycle without ``s4_valid``, the bank gates see the edge, none passes, and no entry flop sees an edge. In release 2.0 the same valid cycle clocks 16 gates and 1,536 flops.
 
-Each bank's entries take their data from a bank bus, the length ANDed with the bank's decoded ``position[7:4]``, so only the written bank's 96 D pins see the length change. An entry flop with its clock stopped still draws power when its D pin toggles, and a length broadcast to all 1,536 D pins would toggle about half of them at every pixel. The written entry's gate is only enabled in its own bank, whose bus carries the length then, so the entry takes the same value as with a plain broadcast.
+Each bank's entries take their data from a bank bus, the length ANDed with the bank's decoded ``position[3:0]``, so only the bank being written and the bank written before it see their buses change, about 50 of their 192 D pins at a pixel. An entry flop with its clock stopped still draws power when its D pin toggles, and a length broadcast to all 1,536 D pins would toggle about half of them at every pixel. The written entry's gate is only enabled in its own bank, whose bus carries the length then, so the entry takes the same value as with a plain broadcast.
+
+The flow sizes every clock gate to the tree's own gate (ICGx4, low threshold) ahead of the tree, as it does for the released gates. A bank gate drives 16 entry gates, about 38 fF, in about 91 ps at the slow corner, and an entry gate its six flops in about 50 ps. The entry flops therefore sit one gate deeper in the tree than release 2.0's history flops, and the tree builder balances them against the ungated registers. Their paths from ``s4_length`` and the bank buses launch on the ungated clock and are captured behind two gates, so hold at the fast corner is read on them in the layout's timing and repaired there. An entry that kept a wrong value would leave ``rc_sum`` off until the next frame start.
 
 Read
 ~~~~
 
-A 256-way read whose select moves at every pixel can cost more than the shift register saves, if every level of the multiplexer switches at every pixel. The read is an eight-level tree of two-way multiplexers, six bits wide, with the slowest select bit at the leaves: the first level chooses between entries i and i + 128 by ``position[7]``, the next between those results by ``position[6]``, and so on, and the last level chooses by ``position[0]``. Bit k of ``position`` changes every 2^k pixels and drives the 6 x 2^k multiplexers of its level, so the select pins see 48 toggles a pixel on average, whatever the bit (8 levels x 6 bits). A toggling select changes a multiplexer's output only where its two inputs differ. The value written at a pixel reaches the tree only along the path of its own entry, and that path is selected from the leaves up to the level of the lowest bit in which the next ``position`` differs, which is the last level in half the pixels. So about 50 nodes of the tree change at a pixel in all, where the order with ``position[0]`` at the leaves would switch the 768 leaf multiplexers' selects and about half their 768 outputs at every pixel. Synthesis may map the levels to other cells, so the breakdown of the routed slice is the measure.
+A 256-way read whose select moves at every pixel can cost more than the shift register saves, if every level of the multiplexer switches at every pixel. The read is an eight-level tree of two-way multiplexers, six bits wide, with the slowest select bit at the leaves: the first level chooses between entries i and i + 128 by ``position[7]``, the next between those results by ``position[6]``, and so on, and the last level chooses by ``position[0]``. Bit k of ``position`` changes every 2^k pixels and drives the 6 x 2^k multiplexers of its level, so the select pins see 48 toggles a pixel on average, whatever the bit (8 levels x 6 bits). A toggling select changes a multiplexer's output only where its two inputs differ. The value written at a pixel reaches the tree only along the path of its own entry, and that path is selected from the leaves up to the level of the highest bit in which the next ``position`` differs, which is the last level in half the pixels. So about 50 nodes of the tree change at a pixel in all, where the order with ``position[0]`` at the leaves would switch the 768 leaf multiplexers' selects and about half their 768 outputs at every pixel. Synthesis may map the levels to other cells, so the breakdown of the routed slice is the measure.
 
-The read path starts at the entry flops, whose clock comes through two gates, and at ``position``, whose bit 7 drives 768 selects through a buffer tree, passes the eight levels, the subtraction of ``leaving`` and the addition of the length, and ends at ``rc_sum``. At the slow corner this is expected at about 0.6 ns of the 1.111 ns period (about 25 ps a level, 150 ps for the select tree, 250 ps for the two adds, against release 2.0's 0.4 ns from ``history[255]``); the layout's worst paths are the measure.
+The read path starts at the entry flops, whose clock comes through two gates, and at ``position``, whose bit 7 drives 768 selects through a buffer tree, passes the eight levels, the subtraction of ``leaving`` and the addition of the length, and ends at ``rc_sum``. At the slow corner this is expected at about 0.81 ns of the 1.111 ns period: about 80 ps clock to output, 150 ps for the select tree, 240 ps for eight levels at about 30 ps each, 250 ps for the two adds, 55 ps of setup and uncertainty and 35 ps of OCV. The layout's worst paths are the measure. If the path does not close, a six-bit register can take the entry at the next read position ahead of time (``position`` + 1 after a valid pixel), which takes the tree out of the path to ``rc_sum``, since that entry is never written in the cycle in which it is read ahead.
 
 Frame start, gaps, wrap, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,18 +737,18 @@ Frame start, gaps, wrap, reset and scan
 * A cycle without ``s4_valid``: nothing is written, ``position`` holds, and ``rc_valid`` falls as in release 2.0. A run of invalid cycles therefore does not move the window.
 * Wrap: ``position`` steps from 255 to 0 and the entries are read and written in the same order.
 * Reset (``rst_n`` low at an edge, the slice's synchronized core reset as in release 2.0): ``position`` clears to 0 with ``rc_sum``, ``rc_tag``, ``rc_valid`` and ``window_full``. The entries are not cleared, as release 2.0's history is not; an entry written during the reset is read only after being written again. Any write during the reset lands in an entry that the next frame overwrites before ``window_full`` can rise.
-* Scan: the 1,536 entry flops, ``position`` and the other registers become scan flops in the slice's chains like every other flop. With ``scan_mode`` high both gate levels pass every edge, so shift moves every chain as in release 2.0, and capture loads each entry from its bank bus.
+* Scan: the 1,536 entry flops, ``position`` and the other registers become scan flops in the slice's chains like every other flop. With ``scan_mode`` high both gate levels pass every edge, so shift moves every chain as in release 2.0, and capture loads each entry from its bank bus. The gates' enables are then not observed, so a stuck-at fault in the write decoders (about 50 cells) is not found by scan, as for release 2.0's 16 gate enables.
 
 One case differs from release 2.0 at the unit's ports. If valid pixels follow a reset without a frame start, release 2.0 sets ``window_full`` after 255 of them, one pixel early, and its 256th pixel subtracts ``history[255]``, a length from before the reset; the new unit subtracts ``entry[255]``, another length from before the reset. Neither is a length of the window. The slice never sees this in the block, because the spine's pixel input passes pixels only from an accepted frame start on, after a core reset as after every frame end, and the slice's pipeline keeps their order. The proof and the comparison of the two units below therefore take the slice's input rule that the first valid pixel after a reset is a frame start.
 
 Proof that the function is unchanged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new unit is compared with release 2.0's unit by the equivalence checker in its sequential mode from reset, both wrapped in the same harness that holds ``s4_valid`` low until the first frame start after a reset. Where the checker gives no proof, a simulation compares the two units cycle by cycle over more than a million cycles, with frame starts at every value of ``position``, runs of invalid cycles and resets in mid-line, and a planted difference in the new unit is shown to fail both. Both levels' final netlists are then proved equal to release 2.1's RTL, and the twelve bench runs, the four-state run and scan shift run as for release 2.0.
+The new unit is compared with release 2.0's unit by the equivalence checker in its sequential mode from reset, both wrapped in the same harness that holds ``s4_valid`` low until the first frame start after a reset. No entry is read before 257 valid pixels after a frame start, so a bounded result says nothing about the storage below that depth, and a difference in the read order may show only later (a swap of the two leaf-side select bits shows first at the frame's 321st pixel). An undecided proof is not a pass. A simulation therefore compares the two units cycle by cycle over more than a million cycles, with frame starts at every value of ``position``, runs of invalid cycles and resets in mid-line, and a difference planted in the new unit's read is shown to fail it. Both levels' final netlists are then proved equal to release 2.1's RTL, and the twelve bench runs, the four-state run and scan shift run as for release 2.0.
 
 Expected power, cells and area
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 2.0's breakdown: the unit's 2.084 mW of internal power is about 1.36 uW for each of its 1,536 flops at the workload's pixel rate. Clocking 6 of them a pixel, 32 gates (each counted as one and a half flops) and ``position`` leaves about 0.1 mW. The read tree, the decoders and the bank buses add about 0.05 mW, and the unit's switching power falls with the data that no longer moves through the shift register. The clock tree's share below the unit's 16 gates, about 1,536 of the slice's clock sinks, becomes a tree of 16 bank gates and one active bank at a time, about 0.5 mW less. The slice is then expected at about 10.3 mW, inside its 11.3 mW goal, and the block at about 45.3 mW, inside 49.2 mW.
+From release 2.0's breakdown: the unit's 2.084 mW of internal power is about 1.36 uW for each of its 1,536 flops at the workload's pixel rate. Clocking 6 of them a pixel, 32 gates (each counted as one and a half flops) and ``position`` leaves about 0.1 mW. The 28 flops of ``rc_sum``, ``rc_tag``, ``rc_valid`` and ``window_full`` add about 0.04 mW, and the read tree (both select polarities), the decoders, the idle entry gates' latches and the bank buses about 0.1 mW more. The unit's switching power falls with the data that no longer moves through the shift register. The clock tree's share below the unit's 16 gates, about 1,536 of the slice's clock sinks, becomes a tree of 16 bank gates and one active bank at a time, about 0.5 mW less. The slice is then expected at about 10.45 mW, inside its 11.3 mW goal, and the block at about 45.8 mW (the spine's 4.0 mW and four slices), inside 49.2 mW.
 
-Cells: the 1,536 scan flops stay; 272 gates replace 16 (ICGx1, 0.26 um2 each, about 67 um2 more); the read tree takes about 1,530 two-way multiplexers' worth of cells (about 135 um2 as 0.087 um2 AOI22 cells), and the decoders and bank buses about 130 cells more; the shift register's flop-to-flop paths and their hold buffers go. The slice's cells grow by about 230 um2 on release 2.0's 2,873 um2, which puts the slice's core at about 69% instead of 66%, in the same outline.
+Cells: the 1,536 scan flops stay. 272 gates replace 16 (ICGx4 after sizing, 0.306 um2 each, about 78 um2 more), the read tree takes about 1,530 two-way multiplexers' worth of cells (about 135 um2 as 0.087 um2 AOI22 cells), and the decoders and bank buses about 130 cells more. The shift register's flop-to-flop paths go, while the bank buses may take some hold buffers. Release 2.0's routed slice holds 2,873 um2 of cells and taps besides its 2,809 um2 of SRAMs (its final DEF), 66.4% of the 64.80 x 132.03 um core. The cells grow by about 240 um2, which puts the core at about 69%, in the same outline.

@@ -1197,3 +1197,46 @@ release21-slice: release21-sources
 
 release21-%: release21-sources
 	$(RELEASE21_MAKE) $*
+
+# Release 2.0's layouts as released
+# Release 2.1 shares the flow's scripts and release 2.0's top, so release 2.0's final DEFs must still equal the
+# released ones byte for byte, by their hashes in eco/release_2_0_defs.sha256.
+.PHONY: check-release20-defs
+check-release20-defs: compact
+	cd $(PROJECT_DIR) && sha256sum --check --strict eco/release_2_0_defs.sha256
+
+# Release 2.1 top
+# The top is release 2.0's routed top, copied unchanged from the compact build with its reference netlist. Its GDS
+# merges release 2.1's slice, and its views are written again over the slice's new views. make marks the copied
+# files old, so that none of the top's stages runs again.
+RELEASE21_TOP_ECO = $(RELEASE21_DIR)/csitx/eco
+RELEASE21_TOP_VIEWS = $(RELEASE21_DIR)/csitx/views
+RELEASE21_TOP_KEPT = csitx/eco/7_eco.odb csitx/eco/7_eco.def csitx/eco/7_eco.v csitx/eco/7_eco.spef csitx/synth.v
+RELEASE21_TOP_MAKE = $(RELEASE21_MAKE) $(foreach file,$(RELEASE21_TOP_KEPT),-o $(RELEASE21_DIR)/$(file))
+.PHONY: release21-top release21-top-copy check-release21-top
+release21-top-copy: compact release21-slice
+	@for file in $(RELEASE21_TOP_KEPT); do \
+	  mkdir -p $$(dirname $(RELEASE21_DIR)/$$file); \
+	  cmp -s $(COMPACT_DIR)/$$file $(RELEASE21_DIR)/$$file || cp $(COMPACT_DIR)/$$file $(RELEASE21_DIR)/$$file; \
+	done
+
+release21-top: release21-top-copy
+	$(RELEASE21_TOP_MAKE) $(RELEASE21_DIR)/csitx/layout.sdc $(RELEASE21_TOP_ECO)/7_eco.gds views-csitx-eco \
+	  $(RELEASE21_TOP_ECO)/csitx.lef
+
+# Release 2.1's top DEF, netlist and parasitics must be release 2.0's released ones, and the slice's LEF release
+# 2.0's, by content.
+check-release21-top: release21-top
+	@top=$$(awk '$$2 == "build/compact/csitx/eco/7_eco.def" { print $$1 }' $(PROJECT_DIR)/eco/release_2_0_defs.sha256); \
+	test -n "$$top" || { echo "release 2.1 top: FAIL, no hash of release 2.0's top DEF"; exit 1; }; \
+	echo "$$top  $(RELEASE21_TOP_ECO)/7_eco.def" | sha256sum --check --strict || \
+	  { echo "release 2.1 top: FAIL, the top's DEF differs from release 2.0's"; exit 1; }
+	@for file in 7_eco.v 7_eco.spef; do cmp $(COMPACT_TOP_ECO)/$$file $(RELEASE21_TOP_ECO)/$$file || \
+	  { echo "release 2.1 top: FAIL, $$file differs from release 2.0's"; exit 1; }; done
+	@cmp $(COMPACT_VIEWS)/csitx_slice.lef $(RELEASE21_VIEWS)/csitx_slice.lef || \
+	  { echo "release 2.1 top: FAIL, the slice's LEF differs from release 2.0's"; exit 1; }
+	@echo "release 2.1 top: the DEF is release 2.0's by its released hash, the netlist and parasitics equal release 2.0's, and so does the slice's LEF"
+
+.PHONY: check-gds-merge-21
+check-gds-merge-21: release21-top
+	$(RELEASE21_TOP_MAKE) check-gds-merge-slice check-gds-merge-csitx

@@ -1240,3 +1240,95 @@ check-release21-top: release21-top
 .PHONY: check-gds-merge-21
 check-gds-merge-21: release21-top
 	$(RELEASE21_TOP_MAKE) check-gds-merge-slice check-gds-merge-csitx
+
+# Equivalence of release 2.1's layouts with its RTL
+# The slice against release 2.1's slice RTL, the top against the spine's RTL with the new slice at its pins.
+RELEASE21_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE21_FILES))
+.PHONY: release21-equiv-slice release21-equiv-top
+release21-equiv-slice: release21-slice
+	$(call equiv_check,$(RELEASE21_DIR)/equiv_slice,csitx_slice,$(RELEASE21_SLICE_ECO)/7_eco.v,$(RELEASE21_DIR)/slice/stages,clk_core,scan_en=0,scan_out,$(CHECK_LIBS),$(RELEASE21_SLICE_FILES))
+
+release21-equiv-top: release21-top
+	$(call equiv_check,$(RELEASE21_DIR)/equiv_top,csitx,$(RELEASE21_TOP_ECO)/7_eco.v,$(COMPACT_DIR)/csitx/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(RELEASE21_VIEWS)/csitx_slice_slow.lib,$(RELEASE21_SPINE_FILES))
+
+# Release 2.1 sign-off
+# Both levels are signed off as laid out, the top being release 2.0's, and the project's own checks read the same
+# layouts: the slice's placed floorplan, the equivalence of both final netlists, the kept top, flat timing, the
+# hand-off and flat timing on it, the budget table of the compact partition constraints, scan shift at both levels,
+# the four-state run on release 2.1's RTL and netlists, the targets, the reset-domain crossings, the power breakdown
+# beside release 2.0's, repeated GDS merges, and releases 1.3's and 2.0's DEFs against their released hashes.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+SIGNOFF_ARGS ?=
+RELEASE21_HANDOFF = HANDOFF_DIR=$(RELEASE21_DIR)/handoff
+RELEASE21_TARGET_ARGS = TARGET_SLICE_LIMITS=$(PROJECT_DIR)/signoff/slice_2_1.limits.toml \
+  TARGET_TOP_LIMITS=$(PROJECT_DIR)/signoff/csitx_2_1.limits.toml TARGET_ARGS="--utilization $(RELEASE21_UTILIZATION)"
+RELEASE21_STEPS = release21-check-floorplan-slice release21-equiv-slice release21-equiv-top check-release21-top \
+  release21-signoff-slice release21-signoff-csitx release21-power release21-flat-timing release21-handoff \
+  release21-flat-timing-handoff release21-budget-check release21-scan-shift-slice release21-scan-shift-csitx \
+  release21-four-state release21-check-targets reset-crossings-21 check-gds-merge-21 check-release13-defs \
+  check-release20-defs
+.PHONY: signoff-2-1 release21-signoff-slice release21-signoff-csitx release21-power release21-handoff \
+  release21-budget-check release21-four-state release21-check-targets reset-crossings-21
+signoff-2-1: release21-top
+	@passed=0; failed=0; \
+	for step in $(RELEASE21_STEPS); do \
+	  echo "release 2.1 signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "release 2.1 signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release21-signoff-slice: release21-slice
+	$(SIGNOFF) run signoff/slice_2_1.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE21_DIR)/signoff_slice
+
+release21-signoff-csitx: release21-top
+	$(SIGNOFF) run signoff/csitx_2_1.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE21_DIR)/signoff_csitx
+
+# Power of release 2.1 by unit and kind, beside release 2.0's
+release21-power:
+	$(POWER_BREAKDOWN) --run $(RELEASE21_DIR)/signoff_slice --title "Slice, release 2.1" \
+	  --output $(RELEASE21_DIR)/power_slice.rst
+	$(POWER_BREAKDOWN) --run $(RELEASE21_DIR)/signoff_csitx --block csitx_slice=$(RELEASE21_DIR)/signoff_slice/report.json \
+	  --title "Top, release 2.1" --output $(RELEASE21_DIR)/power_csitx.rst
+
+release21-handoff: release21-top
+	$(RELEASE21_TOP_MAKE) handoff $(RELEASE21_HANDOFF)
+
+release21-flat-timing-handoff:
+	$(RELEASE21_MAKE) flat-timing-handoff $(RELEASE21_HANDOFF) FLAT_DIR=$(RELEASE21_DIR)/csitx/flat
+
+release21-budget-check:
+	$(RELEASE21_MAKE) budget-table BUDGET_STAGE=after BUDGET_RUN=release-2-1 BUDGET_DIR=$(RELEASE21_DIR)/budget \
+	  BUDGET_TABLE=$(RELEASE21_DIR)/budget_2_1.rst
+
+# Budget table of release 2.1, for the documents
+constraints/budget_2_1.rst:
+	$(RELEASE21_MAKE) budget-table BUDGET_STAGE=after BUDGET_RUN=release-2-1 BUDGET_DIR=$(RELEASE21_DIR)/budget \
+	  BUDGET_TABLE=$(PROJECT_DIR)/$@
+
+release21-four-state: release21-sources
+	$(FOUR_STATE) --design csitx_2_1 --bench $(RELEASE21_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(RELEASE21_SLICE_ECO)/7_eco.v --csitx-netlist $(RELEASE21_TOP_ECO)/7_eco.v \
+	  --folder $(RELEASE21_DIR)/verif/four_state
+
+# The slice's cells grow with the new unit's gates and read tree, to the utilization that the plan derives.
+RELEASE21_UTILIZATION = 69
+release21-check-targets: release21-top
+	$(RELEASE21_TOP_MAKE) check-targets $(RELEASE21_TARGET_ARGS)
+
+reset-crossings-21: release21-top
+	@mkdir -p $(RELEASE21_DIR)/reset_crossings
+	$(RESET_CROSSINGS) --lib $(RELEASE21_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE21_DIR)/csitx/synth.v \
+	  > $(RELEASE21_DIR)/reset_crossings/synth.log 2>&1 || { tail -30 $(RELEASE21_DIR)/reset_crossings/synth.log; exit 1; }
+	@tail -1 $(RELEASE21_DIR)/reset_crossings/synth.log
+	$(RESET_CROSSINGS) --lib $(RELEASE21_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE21_TOP_ECO)/7_eco.v \
+	  > $(RELEASE21_DIR)/reset_crossings/layout.log 2>&1 || { tail -30 $(RELEASE21_DIR)/reset_crossings/layout.log; exit 1; }
+	@tail -1 $(RELEASE21_DIR)/reset_crossings/layout.log
+
+# Layout picture of release 2.1's slice
+doc/images/slice_2_1.png: $(PROJECT_DIR)/flow/scripts/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RELEASE21_SLICE_ECO)/7_eco.def \
+	  PICTURE_PNG=$@ PICTURE_LEFS="" PICTURE_RESOLUTION=0.25 \
+	  $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE21_DIR)/picture_slice.log 2>&1

@@ -107,6 +107,20 @@ slice_1_3,setup_slack_ns,0.046297
 slice_1_3,synth_cells,12040
 slice_1_3,timed_endpoints,22594
 slice_1_3,wire_length_um,88451.7
+slice_2_1,bench_cycles,35483
+slice_2_1,bench_pixels_per_cycle,3.973
+slice_2_1,cell_area_um2,2962.13
+slice_2_1,core_area_um2,6081.57
+slice_2_1,die_area_um2,8985.36
+slice_2_1,excepted_endpoints,0
+slice_2_1,exceptions,2
+slice_2_1,hold_slack_ns,0.009141
+slice_2_1,period_ns,1.111
+slice_2_1,power_mw,10.1807
+slice_2_1,setup_slack_ns,0.075795
+slice_2_1,synth_cells,11741
+slice_2_1,timed_endpoints,23138
+slice_2_1,wire_length_um,105426
 slice_compact,bench_cycles,35483
 slice_compact,bench_pixels_per_cycle,3.973
 slice_compact,cell_area_um2,2830.56

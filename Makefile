@@ -42,12 +42,12 @@ function-csitx-1-3: release13-sources
 # runs on release 1.3's sources at the top, whose coverage and mutants span the slice's RTL too. The slice's own
 # function checks on them (make function-slice-1-3) take another eight minutes, which would take CI past 20, and run
 # in make signoff with the slice's sign-off. The frozen sources are release 1.0's (make function-slice and
-# function-csitx run them). The compact derivative's slice is placed and its floorplan checked as well, and the GDS
-# date script runs on its cases.
+# function-csitx run them). The compact derivative's slice is placed and its floorplan checked as well, the GDS
+# date script runs on its cases, and release 2.1's running length sum is compared with release 2.0's.
 CI_WORK = $(CI_DIR)/work
 CI_STAGES = model-test function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan \
-  compact-place-slice compact-check-floorplan-slice test-gds-dates
+  compact-place-slice compact-check-floorplan-slice test-gds-dates ratesum-compare ratesum-compare-planted
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
@@ -1265,8 +1265,8 @@ RELEASE21_TARGET_ARGS = TARGET_SLICE_LIMITS=$(PROJECT_DIR)/signoff/slice_2_1.lim
 RELEASE21_STEPS = release21-check-floorplan-slice release21-equiv-slice release21-equiv-top check-release21-top \
   release21-signoff-slice release21-signoff-csitx release21-power release21-flat-timing release21-handoff \
   release21-flat-timing-handoff release21-budget-check release21-scan-shift-slice release21-scan-shift-csitx \
-  release21-four-state release21-check-targets reset-crossings-21 check-gds-merge-21 check-release13-defs \
-  check-release20-defs
+  release21-four-state release21-check-targets reset-crossings-21 ratesum-compare ratesum-compare-planted \
+  ratesum-equiv-planted check-gds-merge-21 check-release13-defs check-release20-defs
 .PHONY: signoff-2-1 release21-signoff-slice release21-signoff-csitx release21-power release21-handoff \
   release21-budget-check release21-four-state release21-check-targets reset-crossings-21
 signoff-2-1: release21-top
@@ -1332,3 +1332,6 @@ doc/images/slice_2_1.png: $(PROJECT_DIR)/flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RELEASE21_SLICE_ECO)/7_eco.def \
 	  PICTURE_PNG=$@ PICTURE_LEFS="" PICTURE_RESOLUTION=0.25 \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE21_DIR)/picture_slice.log 2>&1
+
+# Running length sum of release 2.1 against release 2.0's, in the simulator and the equivalence checker
+include $(PROJECT_DIR)/tools/ratesum.mk

@@ -775,3 +775,86 @@ the core (129.24 um in 132.03 um, the gaps under the halos); the strips across t
 the top's outline and aspect against the goals; the mouth's position; the four placements, which put every segment
 port on the channel between the rows and every spine-facing edge on the central channel; the IR arithmetic; and
 143 + 240 = 383 ps of insertion against the 600 ps cap.
+
+Release 2.1 review
+------------------
+
+Release 2.1 changes the slice's running length sum so that it writes one entry a pixel (the specification's Release
+2.1 running length sum section). A reviewer with no part in the design was given only the specification, the
+interface specification and that section, worked the cases below through it with small cycle models of the unit as
+described, and reported only what a case could show. No finding was serious. The section and the RTL were changed
+for every item before the layout, and each item has the run named that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A bank gate drives 16 entry gates, about 38 fF. As the smallest gate (ICGx1) it takes about 262 ps with a
+       540 ps transition at the slow corner, over the kit's 320 ps limit, and the section derived no insertion for
+       flops behind two gates. An entry flop whose clock comes after its bank bus falls (the last entry of a bank at
+       the step to the next bank) would store 0, and ``rc_sum`` would stay high until the next frame start.
+     - minor
+     - The flow sizes every gate to ICGx4 at low threshold ahead of the tree, as for the released gates (about 91
+       ps here). The section now says so, places the entry flops one gate deeper, and names hold on the bank-bus and
+       ``s4_length`` paths at the fast corner as read in the layout's timing.
+     - the slice's sign-off checks (clocks, electrical, slack), ``make release21-flat-timing``
+   * - V2
+     - The read path was put at 0.6 ns, without clock to output, setup, uncertainty and OCV, and at 25 ps a level,
+       below the kit's delay for the cell. Recomputed, it is about 0.81 ns.
+     - minor
+     - Restated at 0.81 ns with its terms, and a fallback that reads the next entry ahead into a register.
+     - the slice's sign-off slack check, ``make release21-flat-timing``
+   * - V3
+     - The proof plan did not say how deep a check must reach. No entry is read before 257 valid pixels after a
+       frame start, and a swap of the two leaf-side select bits first shows at the frame's 321st pixel, so a shorter
+       bound proves nothing about the storage. An undecided proof was not called a failure.
+     - minor
+     - The section states the depth, plants the difference in the read, and takes an undecided proof as not a
+       pass, with the cycle-by-cycle comparison as the evidence.
+     - ``make ratesum-compare`` and ``make ratesum-compare-planted`` (``runs/release_2_1.rst``)
+   * - V4
+     - With ``scan_mode`` as the test enable of both gate levels, the write decoders' faults (about 50 cells) are
+       not observed by scan. A stuck decoded line writes a second entry at every pass, and ``rc_sum`` keeps the error
+       until the next frame start.
+     - note
+     - Stated in the section and listed as open, as for release 2.0's 16 gate enables. The interface specification
+       has ``scan_mode`` open every clock gate.
+     - listed in the README
+   * - V5
+     - The power estimate left out the unit's other 28 flops, the idle entry gates' latches, the gates' larger clock
+       pins, both select polarities and the bank buses' D pins, about 0.1 to 0.15 mW a slice.
+     - note
+     - Added. The slice is expected at about 10.45 mW and the block at about 45.8 mW.
+     - the sign-off power checks, ``make release21-power``
+   * - V6
+     - Banks by ``position[7:4]`` cut across the read tree, whose first levels choose by ``position[7:4]``, so each
+       of its subtrees took one entry from every bank, and either the bank clocks and buses or the leaf wires would
+       span the whole array.
+     - note
+     - Banks by ``position[3:0]`` and entries by ``position[7:4]``, so each bank is one subtree of the read. The
+       function and the tree are unchanged, and the bank bus now changes bank at every pixel.
+     - the RTL of release 2.1 (``eco/release_2_1.patch``), and the slice's placement (``runs/release_2_1.rst``)
+   * - V7
+     - The toggle analysis named the lowest differing bit of the next position where it meant the highest.
+     - note
+     - Corrected.
+     - none needed
+   * - V8
+     - The 2,873 um2 base was quoted from release 1.3's record.
+     - note
+     - Release 2.0's final DEF holds the same 2,873 um2 of cells and taps (2,831 and 43), 66.4% of the core with
+       the SRAMs, now quoted from it.
+     - ``make release21-check-targets`` (68.0% on release 2.1)
+
+Cases that passed: frame starts at positions 0, 1, 127, 128 and 255, after a full window and after a short frame;
+runs of 1, 2 and 40 invalid cycles in the fill and after it; the first subtraction at the frame's 257th valid pixel,
+of the frame start's own length; a frame start with a full window before it; a core reset in mid-line followed by a
+frame start; the difference after a reset without a frame start, outside the slice's input rule; scan shift and
+capture through both gate levels and the return to function; glitch-free gating and the sign-off gating checks; the
+read tree's select and output toggles (about 48 and 18 a pixel); the rate loop; and the area arithmetic.

@@ -1335,3 +1335,7 @@ doc/images/slice_2_1.png: $(PROJECT_DIR)/flow/scripts/picture.tcl
 
 # Running length sum of release 2.1 against release 2.0's, in the simulator and the equivalence checker
 include $(PROJECT_DIR)/tools/ratesum.mk
+
+# Spare cell table of release 2.1's slice for the integration notes
+doc/slice_2_1_spare_cells.rst: scripts/spare_table.py
+	python3 scripts/spare_table.py $(RELEASE21_SLICE_ECO)/7_spares.csv $@

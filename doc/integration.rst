@@ -3,6 +3,25 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 2.1
+-----------
+
+Release 2.1 lowers the power of release 2.0 on the workload and changes no function. Each slice's running length sum
+writes one entry of its history a pixel behind two levels of clock gates, so the slice draws 10.181 mW where release
+2.0's draws 12.823 mW. The slice keeps release 2.0's outline, pins and LEF, and the top is release 2.0's routed top,
+the same DEF, netlist and SPEF, so the block's outline, pins and bump array are release 2.0's. Take again the slice's
+GDS, netlist, Liberty views, SPEF and SDCs from ``build/release_2_1/handoff/slice``, and the top's GDS, which holds the
+new slices, its Liberty views and SDCs from ``build/release_2_1/handoff/csitx`` (``make release21-handoff``). The
+partition constraints are release 2.0's ``constraints/slice_compact.sdc``, unchanged, with their budget table on
+release 2.1 in ``constraints/budget_2_1.rst``. ``ID`` reads 0x43535803, and resets, test and scan chains are as in
+release 2.0, except that each slice's two chains hold 2,686 and 2,687 flops (release 2.0: 2,682 and 2,683), with
+the eight flops of the write position.
+
+The slice's spare cells are placed as in release 2.0, 336 cells in 21 clusters by the context store, the coder and
+the packer (``build/release_2_1/slice/eco/7_spares.csv``). The top's spares are release 2.0's.
+
+.. include:: slice_2_1_spare_cells.rst
+
 Release 2.0, the compact derivative
 -----------------------------------
 

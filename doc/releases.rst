@@ -1,9 +1,24 @@
 Release history
 ===============
 
-Release 1.0 is the frozen design, signed off at both levels. Releases 1.1, 1.2 and 1.3 are functional ECOs on routed databases, each with its RTL change as a patch in ``eco/``. Release 2.0 is release 1.3's RTL laid out again in a smaller outline. Each release's sign-off record is in ``runs/`` (``runs/release_1_0.rst`` to ``runs/release_1_3.rst``).
+Release 1.0 is the frozen design, signed off at both levels. Releases 1.1, 1.2 and 1.3 are functional ECOs on routed databases, each with its RTL change as a patch in ``eco/``. Release 2.0 is release 1.3's RTL laid out again in a smaller outline, and release 2.1 changes one unit of its slice for power. Each release's sign-off record is in ``runs/`` (``runs/release_1_0.rst`` to ``runs/release_1_3.rst``, ``runs/compact.rst`` and ``runs/release_2_1.rst``).
 
 The RTL is frozen at commit 28b7675. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. The changes of releases 1.1 and 1.2 are the patches ``eco/release_1_1.patch`` and ``eco/release_1_2.patch``, for the faults in their errata, and release 1.3's is ``eco/release_1_3.patch``, for the SRAMs' clock power.
+
+Release 2.1
+-----------
+
+Release 2.1 is the next release of the compact derivative. It changes the slice's running length sum alone
+(``eco/release_2_1.patch``, after the patches of releases 1.1 to 1.3), so that it writes one entry of its history a
+pixel behind two levels of clock gates instead of shifting all 1,536 flops, with the same function at the slice's
+ports. The slice is laid out again from release 2.1's sources with release 2.0's configuration, in the same outline
+and with the same LEF, and the top is release 2.0's routed top, the same DEF byte for byte, signed with the new
+slice's views. The slice's power on the workload falls from 12.823 mW to 10.181 mW and the block's from 55.300 mW to
+the figure in the README. ``ID`` still reads 0x43535803, because the registers and their behaviour are unchanged. Its
+design is the specification's Release 2.1 running length sum section, with the review in the design review record,
+and ``runs/release_2_1.rst`` records the runs. Integration takes again the slice's GDS, netlist, Liberty views, SPEF
+and SDCs and the top's GDS, Liberty views and SDCs from ``build/release_2_1/handoff`` (``doc/integration.rst``,
+Release 2.1).
 
 Release 2.0, the compact derivative
 -----------------------------------

@@ -74,3 +74,4 @@ release_csitx_compact,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for
 make_signoff_compact,both,sign-off,0.0622,0.000,0.0101,5,0,,"fresh clone of 32ab6f1 (inputs of release 2.0): 16 passed, 1 failed (the top's stale power record at that commit) in 104.3 min; DEFs and figures as the README"
 r21_slice_layout,slice,ECO,0.0704,0.000,0.0100,0,0,2962,"release 2.1 slice in the compact configuration, THREADS=8: first global route 559 edges over, 0 at the end, tightest gcell 90%; ECO rounds had nothing to repair; flat setup +70.4 ps, hold +28.2/+10.0 ps; routed utilization 68.0%"
 record_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on release 2.1's slice: SIGNOFF PASS with 28 checks, 14 figures written; power 10.181 mW (goal 11.3), IR check passed"
+record_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on release 2.1's top (release 2.0's routed top with the new slice's views): SIGNOFF PASS with 29 checks, 16 figures written; power 44.737 mW (goal 49.2)"

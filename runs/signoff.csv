@@ -63,6 +63,22 @@ csitx_1_3,setup_slack_ns,0.150493
 csitx_1_3,synth_cells,10884
 csitx_1_3,timed_endpoints,17734
 csitx_1_3,wire_length_um,127754
+csitx_2_1,bench_cycles,35483
+csitx_2_1,bench_pixels_per_cycle,3.973
+csitx_2_1,cell_area_um2,2840.46
+csitx_2_1,core_area_um2,44062.4
+csitx_2_1,die_area_um2,46058.2
+csitx_2_1,die_aspect,2.09593
+csitx_2_1,excepted_endpoints,670
+csitx_2_1,exceptions,20
+csitx_2_1,hold_slack_ns,0.009793
+csitx_2_1,max_delays_ns,1.111
+csitx_2_1,period_ns,1.111
+csitx_2_1,power_mw,44.737
+csitx_2_1,setup_slack_ns,0.210952
+csitx_2_1,synth_cells,10843
+csitx_2_1,timed_endpoints,17733
+csitx_2_1,wire_length_um,121926
 csitx_compact,bench_cycles,35483
 csitx_compact,bench_pixels_per_cycle,3.973
 csitx_compact,cell_area_um2,2840.46

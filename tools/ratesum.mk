@@ -17,7 +17,11 @@ RATESUM_WALL_S ?= 1200
 # entry.
 RATESUM_PLANT = s/position\[level\]/position[(level == 5 || level == 6) ? 11 - level : level]/
 
-.PHONY: ratesum-compare ratesum-compare-planted ratesum-equiv ratesum-equiv-planted
+# Surviving mutant of release 2.1's top
+# Bit 4 of entry 111 in the third slice stuck at 0, which the bench at the top did not catch.
+RATESUM_MUTANT = s/assign entry\[index \* BANKS + bank\] = value;/assign entry[index * BANKS + bank] = (bank == 15 \&\& index == 6) ? (value \& 6'b101111) : value;/
+
+.PHONY: ratesum-compare ratesum-compare-planted ratesum-compare-mutant ratesum-equiv ratesum-equiv-planted
 
 # Copy the new unit with the planted difference
 define ratesum_plant
@@ -53,6 +57,17 @@ ratesum-compare-planted: release21-sources release13-sources
 	  grep "^compare_tb: first mismatch at cycle" compare.log > first_mismatch.txt || \
 	  { echo "ratesum-compare-planted: FAIL, the planted copy was not caught, see $(RATESUM_DIR)/compare_planted/compare.log"; exit 1; }
 	@echo "ratesum-compare-planted: PASS, planted copy caught, $$(sed 's/^compare_tb: //' $(RATESUM_DIR)/compare_planted/first_mismatch.txt)"
+
+# The comparison must catch the mutant that survives the bench
+ratesum-compare-mutant: release21-sources release13-sources
+	mkdir -p $(RATESUM_DIR)/mutant
+	sed "$(RATESUM_MUTANT)" $(RATESUM_NEW) > $(RATESUM_DIR)/mutant/slice_ratesum.sv
+	@grep -q "6'b101111" $(RATESUM_DIR)/mutant/slice_ratesum.sv || { echo "ratesum: FAIL, the mutant did not apply"; exit 1; }
+	$(call ratesum_compare,$(RATESUM_DIR)/compare_mutant,$(RATESUM_DIR)/mutant/slice_ratesum.sv)
+	@cd $(RATESUM_DIR)/compare_mutant && test "$$(cat status)" != 0 && grep -q "^compare_tb: FAIL" compare.log && \
+	  grep "^compare_tb: first mismatch at cycle" compare.log > first_mismatch.txt || \
+	  { echo "ratesum-compare-mutant: FAIL, the mutant was not caught, see $(RATESUM_DIR)/compare_mutant/compare.log"; exit 1; }
+	@echo "ratesum-compare-mutant: PASS, mutant caught, $$(sed 's/^compare_tb: //' $(RATESUM_DIR)/compare_mutant/first_mismatch.txt)"
 
 # Prove the candidate against release 2.0 from reset
 # Arguments: run folder, new unit. The candidate harness is synthesized and its netlist proved equal to its RTL

@@ -47,7 +47,8 @@ function-csitx-1-3: release13-sources
 CI_WORK = $(CI_DIR)/work
 CI_STAGES = model-test function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan \
-  compact-place-slice compact-check-floorplan-slice test-gds-dates ratesum-compare ratesum-compare-planted
+  compact-place-slice compact-check-floorplan-slice test-gds-dates ratesum-compare ratesum-compare-planted \
+  ratesum-compare-mutant
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
@@ -1266,7 +1267,7 @@ RELEASE21_STEPS = release21-check-floorplan-slice release21-equiv-slice release2
   release21-signoff-slice release21-signoff-csitx release21-power release21-flat-timing release21-handoff \
   release21-flat-timing-handoff release21-budget-check release21-scan-shift-slice release21-scan-shift-csitx \
   release21-four-state release21-check-targets reset-crossings-21 ratesum-compare ratesum-compare-planted \
-  ratesum-equiv-planted check-gds-merge-21 check-release13-defs check-release20-defs
+  ratesum-compare-mutant ratesum-equiv-planted check-gds-merge-21 check-release13-defs check-release20-defs
 .PHONY: signoff-2-1 release21-signoff-slice release21-signoff-csitx release21-power release21-handoff \
   release21-budget-check release21-four-state release21-check-targets reset-crossings-21
 signoff-2-1: release21-top

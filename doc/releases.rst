@@ -33,6 +33,69 @@ buildable and unchanged beside it: ``make signoff-compact`` holds release 1.3's 
 Integration takes every view of both levels anew from ``build/compact/handoff`` (``doc/integration.rst``, Release
 2.0).
 
+Release 2.0 targets against measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the build of commit f4c89b9, whose build inputs release 2.0's commit ba5f614 keeps
+(``runs/compact.rst``, and the flat timing of the released layout in ``runs/compact_flat_timing.rst``). Its
+specification is the compact derivative's: the slice at most 9,000 um2 and the block at most 46,700 um2, with the
+other targets as for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.0
+     - Run
+   * - setup slack, flat across both levels, func, slow
+     - +62.2 ps
+     - ``make compact-flat-timing`` (``runs/compact_flat_timing.rst``)
+   * - hold slack, flat, slow / fast
+     - func +28.2 / +10.1 ps, shift +28.2 / +10.1 ps
+     - as above
+   * - slice setup / hold slack in sign-off
+     - +70.3 / +11.5 ps
+     - ``signoff/slice_compact.toml``
+   * - top setup / hold slack in sign-off, slices by their views
+     - +211.0 / +9.8 ps
+     - ``signoff/csitx_compact.toml``
+   * - clock insertion to every flop and SRAM, both levels
+     - 344.7 ps slow, 213.6 ps fast
+     - flat timing
+   * - clock insertion to each slice's clock pin
+     - 110.2 to 110.4 ps
+     - flat timing
+   * - core skew across both levels
+     - 28.8 ps slow, 17.3 ps fast
+     - flat timing
+   * - partition constraints
+     - ``constraints/slice_compact.sdc``, every margin non-negative (8 ps at the least)
+     - ``make compact-budget-check``
+   * - SLVT share
+     - 1.9% slice, 3.0% top, 2.2% over the block
+     - ``make compact-check-targets``
+   * - slice area and utilization
+     - 8,985 um2 (66.96 x 134.19 um), 66.4%
+     - as above
+   * - die
+     - 148.24 x 310.70 um, 46,058 um2, 2.10
+     - the sign-off command's goals
+   * - channels between slices
+     - 9.960 and 9.996 um
+     - targets check
+   * - static IR drop, 1.2 mW per SRAM
+     - 0.74% top, 0.47% slice
+     - the sign-off command's ir check
+   * - power on the workload, top with four slices
+     - 55.30 mW (slice 12.82 mW)
+     - the sign-off command's power check, ``make compact-power``
+   * - sustained throughput
+     - 3.973
+     - testbench run ``test=workload``
+   * - cells placed
+     - 74,175 (4 x 14,111 and 17,731)
+     - targets check
+
 Release 1.3
 -----------
 

@@ -164,8 +164,14 @@ to ``runs/signoff.csv`` (committed in 3e80ca1 and 79ef04e)::
 Both power goals of the locked limits pass, 10.181 mW against at most 11.3 mW for the slice and 44.737 mW against
 at most 49.2 mW for the block, at the first design of the unit. The top's power check counts each slice with its own
 run's 10.18 mW. Its setup, hold and insertion are release 2.0's, since the top is, and its IR drop is 0.73% (release
-2.0: 0.74%), the slice's 0.27% (0.47%). The runs with ``--release`` are those of ``make signoff-2-1`` in a fresh
-clone (``runs/make_signoff_2_1.rst``).
+2.0: 0.74%), the slice's 0.27% (0.47%). Both levels then passed the release bars, under which an open item fails, on the same build (``-j 6`` and ``-j 7``,
+side by side)::
+
+  SIGNOFF PASS slice_2_1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS csitx_2_1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``record 16 of 16`` at the slice and ``record 18 of 18`` and ``levels 1 of 1`` at the top. Neither level has a
+pending list, so nothing is waived.
 
 Power
 -----

@@ -75,3 +75,5 @@ make_signoff_compact,both,sign-off,0.0622,0.000,0.0101,5,0,,"fresh clone of 32ab
 r21_slice_layout,slice,ECO,0.0704,0.000,0.0100,0,0,2962,"release 2.1 slice in the compact configuration, THREADS=8: first global route 559 edges over, 0 at the end, tightest gcell 90%; ECO rounds had nothing to repair; flat setup +70.4 ps, hold +28.2/+10.0 ps; routed utilization 68.0%"
 record_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on release 2.1's slice: SIGNOFF PASS with 28 checks, 14 figures written; power 10.181 mW (goal 11.3), IR check passed"
 record_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on release 2.1's top (release 2.0's routed top with the new slice's views): SIGNOFF PASS with 29 checks, 16 figures written; power 44.737 mW (goal 49.2)"
+release_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--release for release 2.1: SIGNOFF PASS with 29 checks, record 16 of 16"
+release_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for release 2.1: SIGNOFF PASS with 30 checks, record 18 of 18, levels 1 of 1; power 44.737 mW"

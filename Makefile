@@ -1226,11 +1226,12 @@ release21-top: release21-top-copy
 	  $(RELEASE21_TOP_ECO)/csitx.lef
 
 # Release 2.1's top DEF, netlist and parasitics must be release 2.0's released ones, and the slice's LEF release
-# 2.0's, by content.
+# 2.0's, by content. RELEASE21_TOP_DEF can name a changed copy, which must fail.
+RELEASE21_TOP_DEF ?= $(RELEASE21_TOP_ECO)/7_eco.def
 check-release21-top: release21-top
 	@top=$$(awk '$$2 == "build/compact/csitx/eco/7_eco.def" { print $$1 }' $(PROJECT_DIR)/eco/release_2_0_defs.sha256); \
 	test -n "$$top" || { echo "release 2.1 top: FAIL, no hash of release 2.0's top DEF"; exit 1; }; \
-	echo "$$top  $(RELEASE21_TOP_ECO)/7_eco.def" | sha256sum --check --strict || \
+	echo "$$top  $(RELEASE21_TOP_DEF)" | sha256sum --check --strict || \
 	  { echo "release 2.1 top: FAIL, the top's DEF differs from release 2.0's"; exit 1; }
 	@for file in 7_eco.v 7_eco.spef; do cmp $(COMPACT_TOP_ECO)/$$file $(RELEASE21_TOP_ECO)/$$file || \
 	  { echo "release 2.1 top: FAIL, $$file differs from release 2.0's"; exit 1; }; done
@@ -1340,3 +1341,10 @@ include $(PROJECT_DIR)/tools/ratesum.mk
 # Spare cell table of release 2.1's slice for the integration notes
 doc/slice_2_1_spare_cells.rst: scripts/spare_table.py
 	python3 scripts/spare_table.py $(RELEASE21_SLICE_ECO)/7_spares.csv $@
+
+# Release 2.1's layouts as released
+# A later release must still build release 2.1 as released, by the hashes of its final DEFs in
+# eco/release_2_1_defs.sha256.
+.PHONY: check-release21-defs
+check-release21-defs: release21-top
+	cd $(PROJECT_DIR) && sha256sum --check --strict eco/release_2_1_defs.sha256

@@ -808,8 +808,10 @@ for every item before the layout, and each item has the run named that covers it
      - The read path was put at 0.6 ns, without clock to output, setup, uncertainty and OCV, and at 25 ps a level,
        below the kit's delay for the cell. Recomputed, it is about 0.81 ns.
      - minor
-     - Restated at 0.81 ns with its terms, and a fallback that reads the next entry ahead into a register.
-     - the slice's sign-off slack check, ``make release21-flat-timing``
+     - Restated at 0.81 ns with its terms, and a fallback that reads the next entry ahead into a register. The
+       routed path measured 936 ps with +101.9 ps of slack at the slow corner, so the fallback was not needed.
+     - the slice's sign-off slack check, ``make release21-flat-timing``, a timer session on the routed slice
+       (``runs/release_2_1.rst``)
    * - V3
      - The proof plan did not say how deep a check must reach. No entry is read before 257 valid pixels after a
        frame start, and a swap of the two leaf-side select bits first shows at the frame's 321st pixel, so a shorter

@@ -70,6 +70,14 @@ um on the slice's west side, each bank's 96 within about 5 to 12 um by 12 to 25 
 first levels of the read. The first global route had 559 edges over the adjusted capacity, none at the end of the
 stage, with the tightest gcell at 90% of what detailed routing can fill (release 2.0: 799 edges at first, none at
 the end). The wire length grew from 123,018 to 138,237 um at global route, with the read tree and the bank buses.
+The tightest gcell, at (39.9, 53.6) to (42.2, 55.9) um, lies about 8 um east of the unit's
+region at its south end. The slice's worst setup paths in sign-off run from ``u_quant`` to ``u_context`` (+75.8 ps),
+as in release 2.0, not through the new unit. A timer session on the routed slice at the slow corner, with the
+flow's SDC and no OCV derate, gave the read path from ``u_ratesum.position[2]`` to ``rc_sum[7]`` 936 ps from the
+launching clock pin to the D pin and +101.9 ps of slack, and the path from the entries' own flops +246.5 ps. The
+plan's estimate of 0.81 ns for the read path was about 0.13 ns short. The shortest path into an entry flop in that session, from
+``position[3]`` through a bank bus, has +172.3 ps of hold slack at the slow corner; the fast corner was not run
+there, and the sign-off's worst hold at the fast corner, +9.1 ps, lies in ``u_report``.
 Detailed routing ended clean, and the ECO rounds had nothing to repair::
 
   eco: before  slow setup    70.4 ps (TNS      0.0 ps, 0 ends), hold   34.2 ps (TNS     0.0 ps, 0 ends), slew 0, capacitance 0, fanout 0
@@ -81,6 +89,12 @@ the top's DEF to release 2.0's released hash and its netlist and parasitics to r
 
   /work/main/build/release_2_1/csitx/eco/7_eco.def: OK
   release 2.1 top: the DEF is release 2.0's by its released hash, the netlist and parasitics equal release 2.0's, and so does the slice's LEF
+
+The check fails on a copy of the top's DEF with one space added to its first line
+(``make check-release21-top RELEASE21_TOP_DEF=...``)::
+
+  /tmp/topcheck/7_eco.def: FAILED
+  release 2.1 top: FAIL, the top's DEF differs from release 2.0's
 
 The GDS merge now sets every library and structure date to one fixed time (``scripts/gds_dates.py``), so the same
 DEF and GDS give the same bytes. ``make check-gds-merge-21`` merged each level twice more and compared::

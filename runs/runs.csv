@@ -77,3 +77,4 @@ record_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on releas
 record_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on release 2.1's top (release 2.0's routed top with the new slice's views): SIGNOFF PASS with 29 checks, 16 figures written; power 44.737 mW (goal 49.2)"
 release_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--release for release 2.1: SIGNOFF PASS with 29 checks, record 16 of 16"
 release_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for release 2.1: SIGNOFF PASS with 30 checks, record 18 of 18, levels 1 of 1; power 44.737 mW"
+ci_release_2_1,all,CI,,,,,,,"fresh clone of 2a579b6 (release 2.1) with an empty environment and HOME: .ci/run, 20 passed, 0 failed, 886 s"

@@ -185,7 +185,8 @@ side by side)::
   SIGNOFF PASS csitx_2_1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with ``record 16 of 16`` at the slice and ``record 18 of 18`` and ``levels 1 of 1`` at the top. Neither level has a
-pending list, so nothing is waived.
+pending list, so nothing is waived. ``make signoff-2-1 SIGNOFF_ARGS=--release`` passed every step in a fresh clone of
+the release commit (``runs/make_signoff_2_1.rst``).
 
 Power
 -----
@@ -237,6 +238,50 @@ block 44.737 mW where release 2.0's draws 55.300 mW (-19.1%). The spine's rows s
      - 12.823
      - 10.181
      - -20.6%
+
+.. list-table:: Power by kind, release 2.0 and release 2.1 (mW, sign-off power runs; the top's own cells, with the
+   four slices as blocks)
+   :header-rows: 1
+
+   * - Kind
+     - Slice, release 2.0
+     - Slice, release 2.1
+     - Top, release 2.0
+     - Top, release 2.1
+   * - clock
+     - 1.502
+     - 0.932
+     - 1.006
+     - 1.004
+   * - sequential
+     - 3.779
+     - 1.713
+     - 2.218
+     - 2.218
+   * - combinational
+     - 1.070
+     - 1.062
+     - 0.784
+     - 0.792
+   * - macros and blocks
+     - 6.471
+     - 6.473
+     - 51.293
+     - 40.723
+   * - internal / switching / leakage
+     - 5.593 / 1.905 / 0.526
+     - 3.446 / 1.396 / 0.538
+     - 2.831 / 1.164 / 0.012
+     - 2.831 / 1.171 / 0.012
+   * - total
+     - 12.823
+     - 10.181
+     - 55.300
+     - 44.737
+
+By kind, the slice's sequential power falls by 55% (2.066 mW), since 1,530 fewer flops take an edge at a pixel, and
+its clock power by 38%; its switching falls by 27% with the history that no longer moves. The top's own kinds stay
+within 1%, and its blocks fall by 10.570 mW, four times the slice's 2.642 mW.
 
 The changes over 5%, from the breakdown:
 

@@ -78,3 +78,4 @@ record_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on releas
 release_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--release for release 2.1: SIGNOFF PASS with 29 checks, record 16 of 16"
 release_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for release 2.1: SIGNOFF PASS with 30 checks, record 18 of 18, levels 1 of 1; power 44.737 mW"
 ci_release_2_1,all,CI,,,,,,,"fresh clone of 2a579b6 (release 2.1) with an empty environment and HOME: .ci/run, 20 passed, 0 failed, 886 s"
+make_signoff_2_1,both,sign-off,0.0704,0.000,0.0100,0,0,,"fresh clone of 2a579b6 (release 2.1), make signoff-2-1 THREADS=6 SIGNOFF_ARGS=--release: 23 passed, 0 failed in 112.5 min; DEFs and GDS byte for byte the release build's; figures as the README"

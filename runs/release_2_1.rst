@@ -65,7 +65,9 @@ Layout
 ------
 
 ``make release21-slice`` ran synthesis (11,741 cells, 405 clock gates kept) and the whole slice flow to GDS with the
-spare stage, the ECO rounds and the views, in about 10 minutes. The 1,536 entry flops placed in a region of 31 x 61
+spare stage, the ECO rounds and the views, in about 10 minutes. It ran in one call, so the placement and the global
+route below were read from their saved databases and logs once the flow had finished, not ahead of detailed
+routing. The 1,536 entry flops placed in a region of 31 x 61
 um on the slice's west side, each bank's 96 within about 5 to 12 um by 12 to 25 um, next to their gates and the
 first levels of the read. The first global route had 559 edges over the adjusted capacity, none at the end of the
 stage, with the tightest gcell at 90% of what detailed routing can fill (release 2.0: 799 edges at first, none at
@@ -365,4 +367,5 @@ What failed or went unchecked
 * The bench's twelve runs take 126 s in the slice's sign-off, against 62 s for release 2.0, with the 272 gated
   clocks, so the note on 40 s stands.
 * Scan does not observe the write decoders behind the gates' enables (review item V4).
+* The slice's placement and global route were read after the flow had run to GDS, not before detailed routing.
 * Power and IR drop rest on the SRAMs' typical-only view, as before.

@@ -48,7 +48,7 @@ CI_WORK = $(CI_DIR)/work
 CI_STAGES = model-test function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan \
   compact-place-slice compact-check-floorplan-slice test-gds-dates ratesum-compare ratesum-compare-planted \
-  ratesum-compare-mutant
+  ratesum-compare-mutant bench-2-2 release22-ci-scan-shift release22-ci-four-state
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
@@ -1348,3 +1348,297 @@ doc/slice_2_1_spare_cells.rst: scripts/spare_table.py
 .PHONY: check-release21-defs
 check-release21-defs: release21-top
 	cd $(PROJECT_DIR) && sha256sum --check --strict eco/release_2_1_defs.sha256
+
+# Release 2.2 sources
+# Release 2.2 builds the reset synchronizer's test bypass from kit cells, by a fifth patch on a copy of release 2.1's
+# sources, and adds runs to the bench by a patch of its own that only adds lines. designs/slice_2_2.json and
+# designs/csitx_2_2.json list the files of the copy.
+RELEASE22_PATCH = $(PROJECT_DIR)/eco/release_2_2.patch
+RELEASE22_BENCH_PATCH = $(PROJECT_DIR)/eco/release_2_2_bench.patch
+RELEASE22_SRC = $(PROJECT_DIR)/build/release_2_2/src
+RELEASE22_STAMP = $(PROJECT_DIR)/build/release_2_2/stamps/sources
+RELEASE22_FILES = $(call design_files,csitx_2_2)
+RELEASE22_SLICE_FILES = $(call design_files,slice_2_2)
+$(RELEASE22_STAMP): $(RELEASE22_PATCH) $(RELEASE22_BENCH_PATCH) $(RELEASE21_STAMP) FORCE
+	$(call write_stamp)
+
+$(RELEASE22_SRC)/applied: $(RELEASE22_STAMP) $(RELEASE21_SRC)/applied
+	rm -rf $(RELEASE22_SRC)
+	mkdir -p $(RELEASE22_SRC)
+	cp -r $(RELEASE21_SRC)/rtl $(RELEASE21_SRC)/tb $(RELEASE22_SRC)/
+	@if grep "^+++ b/" $(RELEASE22_PATCH) | grep -v -x "+++ b/rtl/reset_sync.sv"; then \
+	  echo "release 2.2: FAIL, the RTL patch touches more than the reset synchronizer"; exit 1; fi
+	@if grep "^+++ b/" $(RELEASE22_BENCH_PATCH) | grep -v "^+++ b/tb/"; then \
+	  echo "release 2.2: FAIL, the bench patch touches more than the bench"; exit 1; fi
+	@if grep -n -E "^-([^-]|-[^-]|$$)" $(RELEASE22_BENCH_PATCH); then \
+	  echo "release 2.2: FAIL, the bench patch removes or changes lines of the bench"; exit 1; fi
+	patch -p1 -s -d $(RELEASE22_SRC) < $(RELEASE22_PATCH)
+	patch -p1 -s -d $(RELEASE22_SRC) < $(RELEASE22_BENCH_PATCH)
+	touch $@
+
+$(sort $(RELEASE22_FILES) $(RELEASE22_SLICE_FILES)): $(RELEASE22_SRC)/applied ;
+
+.PHONY: release22-sources function-slice-2-2 function-csitx-2-2
+release22-sources: $(RELEASE22_SRC)/applied
+
+function-slice-2-2: release22-sources
+	$(SIGNOFF) run signoff/slice_2_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/slice-2-2-function
+
+function-csitx-2-2: release22-sources
+	$(SIGNOFF) run signoff/csitx_2_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-2-2-function
+
+# Release 2.2 layouts
+# Both levels are release 2.1's routed layouts, used in place from release 2.1's build. Their final DEFs must equal
+# release 2.1's released ones by content.
+RELEASE22_DIR = $(BUILD_DIR)/release_2_2
+.PHONY: release22-layouts check-release22-layouts
+release22-layouts: release22-sources release21-top
+
+check-release22-layouts: release22-layouts
+	cd $(PROJECT_DIR) && sha256sum --check --strict eco/release_2_1_defs.sha256
+	@echo "release 2.2 layouts: both final DEFs are release 2.1's by their released hashes"
+
+# Equivalence of release 2.2's layouts with its RTL
+RELEASE22_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE22_FILES))
+.PHONY: release22-equiv-slice release22-equiv-top
+release22-equiv-slice: release22-layouts
+	$(call equiv_check,$(RELEASE22_DIR)/equiv_slice,csitx_slice,$(RELEASE21_SLICE_ECO)/7_eco.v,$(RELEASE21_DIR)/slice/stages,clk_core,scan_en=0,scan_out,$(CHECK_LIBS),$(RELEASE22_SLICE_FILES))
+
+release22-equiv-top: release22-layouts
+	$(call equiv_check,$(RELEASE22_DIR)/equiv_top,csitx,$(RELEASE21_TOP_ECO)/7_eco.v,$(COMPACT_DIR)/csitx/stages,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(RELEASE21_VIEWS)/csitx_slice_slow.lib,$(RELEASE22_SPINE_FILES))
+
+# Reset bypass at placement
+# Release 2.2's top, synthesized afresh and placed without the floorplan's rebuild of the reset bypass, must pass the
+# sign-off crossing check with the bypass as instantiated. Release 2.1's RTL, taken the same way, must fail it on the
+# consensus term that synthesis builds. Both read release 2.1's slice views, which make marks old.
+RELEASE22_BYPASS_VIEWS = csitx_slice.lef csitx_slice_slow.lib csitx_slice_typ.lib csitx_slice_fast.lib
+release22_bypass_make = $(MAKE) --no-print-directory BUILD_DIR=$(RELEASE22_DIR)/bypass_$(1) DERIVATIVE=compact \
+  THREADS=$(THREADS) CSITX_FILES="$(2)" CSITX_FLOW_ARGS="CSITX_PLAIN_RESET_BYPASS=" \
+  $(foreach view,$(RELEASE22_BYPASS_VIEWS),-o $(RELEASE22_DIR)/bypass_$(1)/slice/views/$(view))
+define release22_bypass
+	@mkdir -p $(RELEASE22_DIR)/bypass_$(1)/slice/views
+	@for view in $(RELEASE22_BYPASS_VIEWS); do cmp -s $(RELEASE21_VIEWS)/$$view $(RELEASE22_DIR)/bypass_$(1)/slice/views/$$view || \
+	  cp $(RELEASE21_VIEWS)/$$view $(RELEASE22_DIR)/bypass_$(1)/slice/views/$$view; done
+	$(call release22_bypass_make,$(1),$(2)) $(RELEASE22_DIR)/bypass_$(1)/csitx/3_place.def
+	@if grep -E "reset bypass: [1-9]" $(RELEASE22_DIR)/bypass_$(1)/csitx/logs/asap7/csitx/base/2_1_floorplan.log; then \
+	  echo "release 2.2 bypass: FAIL, the floorplan rebuilt a bypass"; exit 1; fi
+endef
+
+.PHONY: release22-bypass-place release22-bypass-check
+release22-bypass-place: release22-sources release21-slice
+	$(call release22_bypass,2_2,$(RELEASE22_FILES))
+	$(call release22_bypass,2_1,$(RELEASE21_FILES))
+
+release22-bypass-check: release22-bypass-place
+	$(SIGNOFF) run signoff/csitx_2_2_bypass.toml -D source=2_2 --only crossings -j $(THREADS) \
+	  --out $(RELEASE22_DIR)/bypass_check_2_2 > $(RELEASE22_DIR)/bypass_check_2_2.log 2>&1 || \
+	  { tail -20 $(RELEASE22_DIR)/bypass_check_2_2.log; echo "release 2.2 bypass: FAIL, release 2.2's placed top fails the crossing check"; exit 1; }
+	@tail -3 $(RELEASE22_DIR)/bypass_check_2_2.log
+	@if $(SIGNOFF) run signoff/csitx_2_2_bypass.toml -D source=2_1 --only crossings -j $(THREADS) \
+	  --out $(RELEASE22_DIR)/bypass_check_2_1 > $(RELEASE22_DIR)/bypass_check_2_1.log 2>&1; then \
+	  echo "release 2.2 bypass: FAIL, release 2.1's RTL placed without the rebuild passes the crossing check"; exit 1; fi
+	@grep -q -E "^FAIL +crossings" $(RELEASE22_DIR)/bypass_check_2_1.log && \
+	  grep -E "fail reset/rst_" $(RELEASE22_DIR)/bypass_check_2_1.log | cut -c1-160 || \
+	  { echo "release 2.2 bypass: FAIL, release 2.1's placed top failed for another reason"; exit 1; }
+	@echo "release 2.2 bypass: release 2.2's placed top passes the crossing check without the rebuild, and release 2.1's fails it"
+
+# Release 2.2 sign-off
+# Both levels are signed off on release 2.1's layouts with release 2.2's RTL and bench, and the project's own checks
+# read the same layouts: the DEFs against release 2.1's hashes, the equivalence of both final netlists with release
+# 2.2's RTL, the top placed without the bypass rebuild, flat timing, the hand-off and flat timing on it, the budget
+# table, scan shift at both levels, the four-state run on release 2.2's RTL and the netlists, the targets, the
+# reset-domain crossings, the power breakdown, and releases 1.3's, 2.0's and 2.1's DEFs against their hashes.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+RELEASE22_STEPS = check-release22-layouts release22-equiv-slice release22-equiv-top release22-bypass-check \
+  release22-signoff-slice release22-signoff-csitx release22-power release22-flat-timing release22-handoff \
+  release22-flat-timing-handoff release22-budget-check release22-scan-shift-slice release22-scan-shift-csitx \
+  release22-four-state release22-check-targets reset-crossings-22 \
+  check-release13-defs check-release20-defs check-release21-defs
+RELEASE22_TARGET_ARGS = TARGET_SLICE_LIMITS=$(PROJECT_DIR)/signoff/slice_2_2.limits.toml \
+  TARGET_TOP_LIMITS=$(PROJECT_DIR)/signoff/csitx_2_2.limits.toml TARGET_ARGS="--utilization $(RELEASE21_UTILIZATION)"
+.PHONY: signoff-2-2 release22-signoff-slice release22-signoff-csitx release22-power release22-flat-timing \
+  release22-handoff release22-flat-timing-handoff release22-budget-check release22-scan-shift-slice \
+  release22-scan-shift-csitx release22-four-state release22-check-targets reset-crossings-22
+signoff-2-2: release22-layouts
+	@passed=0; failed=0; \
+	for step in $(RELEASE22_STEPS); do \
+	  echo "release 2.2 signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "release 2.2 signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release22-signoff-slice: release22-layouts
+	$(SIGNOFF) run signoff/slice_2_2.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE22_DIR)/signoff_slice
+
+release22-signoff-csitx: release22-layouts
+	$(SIGNOFF) run signoff/csitx_2_2.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE22_DIR)/signoff_csitx
+
+# Power of release 2.2 by unit and kind
+release22-power:
+	$(POWER_BREAKDOWN) --run $(RELEASE22_DIR)/signoff_slice --title "Slice, release 2.2" \
+	  --output $(RELEASE22_DIR)/power_slice.rst
+	$(POWER_BREAKDOWN) --run $(RELEASE22_DIR)/signoff_csitx --block csitx_slice=$(RELEASE22_DIR)/signoff_slice/report.json \
+	  --title "Top, release 2.2" --output $(RELEASE22_DIR)/power_csitx.rst
+
+# Flat timing, hand-off, budget table and scan shift on release 2.1's layouts
+release22-flat-timing: release22-layouts
+	$(RELEASE21_TOP_MAKE) flat-timing FLAT_DIR=$(RELEASE22_DIR)/flat
+
+release22-handoff: release22-layouts
+	$(RELEASE21_TOP_MAKE) handoff HANDOFF_DIR=$(RELEASE22_DIR)/handoff
+
+release22-flat-timing-handoff:
+	$(RELEASE21_TOP_MAKE) flat-timing-handoff HANDOFF_DIR=$(RELEASE22_DIR)/handoff FLAT_DIR=$(RELEASE22_DIR)/flat
+
+release22-budget-check: release22-layouts
+	$(RELEASE21_TOP_MAKE) budget-table BUDGET_STAGE=after BUDGET_RUN=release-2-2 BUDGET_DIR=$(RELEASE22_DIR)/budget \
+	  BUDGET_TABLE=$(RELEASE22_DIR)/budget_2_2.rst
+
+release22-scan-shift-slice: release22-layouts
+	$(RELEASE21_TOP_MAKE) scan-shift-slice VERIF_DIR=$(RELEASE22_DIR)/verif
+
+release22-scan-shift-csitx: release22-layouts
+	$(RELEASE21_TOP_MAKE) scan-shift-csitx VERIF_DIR=$(RELEASE22_DIR)/verif
+
+release22-four-state: release22-layouts
+	$(FOUR_STATE) --design csitx_2_2 --bench $(RELEASE22_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(RELEASE21_SLICE_ECO)/7_eco.v --csitx-netlist $(RELEASE21_TOP_ECO)/7_eco.v \
+	  --folder $(RELEASE22_DIR)/verif/four_state
+
+release22-check-targets: release22-layouts
+	$(RELEASE21_TOP_MAKE) check-targets $(RELEASE22_TARGET_ARGS)
+
+# Reset-domain crossings of the top placed without the bypass rebuild and of the kept layout
+reset-crossings-22: release22-bypass-place
+	@mkdir -p $(RELEASE22_DIR)/reset_crossings
+	$(RESET_CROSSINGS) --lib $(RELEASE21_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE22_DIR)/bypass_2_2/csitx/synth.v \
+	  > $(RELEASE22_DIR)/reset_crossings/synth.log 2>&1 || { tail -30 $(RELEASE22_DIR)/reset_crossings/synth.log; exit 1; }
+	@tail -1 $(RELEASE22_DIR)/reset_crossings/synth.log
+	$(RESET_CROSSINGS) --lib $(RELEASE21_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE21_TOP_ECO)/7_eco.v \
+	  > $(RELEASE22_DIR)/reset_crossings/layout.log 2>&1 || { tail -30 $(RELEASE22_DIR)/reset_crossings/layout.log; exit 1; }
+	@tail -1 $(RELEASE22_DIR)/reset_crossings/layout.log
+
+# Release 2.2 in CI
+# CI does not lay release 2.2's slice out to its end, so scan shift and the four-state run read the slice placed from
+# release 2.2's sources with the compact configuration, once its chains are stitched, and the four-state run reads the
+# top synthesized with the slice as a black box. The final netlists of both levels are read by make signoff-2-2.
+RELEASE22_CI_DIR = $(RELEASE22_DIR)/ci
+RELEASE22_CI_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(RELEASE22_CI_DIR) DERIVATIVE=compact THREADS=$(THREADS) \
+  SLICE_FILES="$(RELEASE22_SLICE_FILES)" CSITX_FILES="$(RELEASE22_FILES)"
+.PHONY: bench-2-2 release22-ci-place-slice release22-ci-scan-shift release22-ci-four-state
+bench-2-2: release22-sources
+	$(SIGNOFF) run signoff/csitx_2_2.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/csitx-2-2-bench
+
+release22-ci-place-slice: release22-sources
+	$(RELEASE22_CI_MAKE) $(RELEASE22_CI_DIR)/slice/3_place.v
+
+release22-ci-scan-shift: release22-ci-place-slice
+	$(SCAN_SHIFT) --level slice --netlist $(RELEASE22_CI_DIR)/slice/3_place.v --folder $(RELEASE22_CI_DIR)/verif/scan_slice
+
+release22-ci-four-state: release22-ci-place-slice
+	$(RELEASE22_CI_MAKE) $(RELEASE22_CI_DIR)/csitx-box/synth.v
+	$(FOUR_STATE) --design csitx_2_2 --bench $(RELEASE22_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(RELEASE22_CI_DIR)/slice/3_place.v --csitx-netlist $(RELEASE22_CI_DIR)/csitx-box/synth.v \
+	  --folder $(RELEASE22_CI_DIR)/verif/four_state
+
+# SLVT cells by stage
+# Each saved database of a slice build is written out as DEF, and the cells are counted by Vt, unit and the
+# stage that chose each SLVT cell. Release 2.0's slice is the compact derivative's build.
+SLVT_DIR = $(BUILD_DIR)/slvt
+SLVT_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io \
+  3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell
+SLVT_RELEASES = release_2_0 release_2_1
+SLVT_SLICE_release_2_0 = $(COMPACT_DIR)/slice
+SLVT_SLICE_release_2_1 = $(RELEASE21_DIR)/slice
+
+SLVT_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Write each stage's database as DEF
+define slvt_def_rules
+$(SLVT_DIR)/$(1)/%.def: $(SLVT_SLICE_$(1))/results/asap7/slice/base/%.odb $(PROJECT_DIR)/flow/scripts/write_def.tcl
+	@mkdir -p $$(dir $$@)
+	@DEF_SOURCE=$$< DEF_TARGET=$$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_def.tcl > $$@.log 2>&1 \
+	  || { tail -5 $$@.log; exit 1; }
+	@echo "slvt: wrote $$@"
+endef
+$(foreach release,$(SLVT_RELEASES),$(eval $(call slvt_def_rules,$(release))))
+
+# Files of one build, in flow order
+slvt_files = $(SLVT_SLICE_$(1))/synth.v $(foreach stage,$(SLVT_STAGES),$(SLVT_DIR)/$(1)/$(stage).def) \
+  $(SLVT_SLICE_$(1))/results/asap7/slice/base/6_final.def $(SLVT_SLICE_$(1))/eco/7_spares.def \
+  $(SLVT_SLICE_$(1))/eco/7_eco.def
+
+.PHONY: slvt-by-stage
+slvt-by-stage: $(foreach release,$(SLVT_RELEASES),$(call slvt_files,$(release)))
+	python3 $(PROJECT_DIR)/scripts/vt_by_stage.py --lef $(CHECK_LEFS) \
+	  --build "release 2.1" $(call slvt_files,release_2_1) \
+	  --build "release 2.0" $(call slvt_files,release_2_0) \
+	  --out $(SLVT_DIR)/vt_by_stage.txt --slvt-dir $(SLVT_DIR)
+	@for release in $(SLVT_RELEASES); do for mode in layout func; do \
+	  slice=$$(case $$release in release_2_0) echo $(SLVT_SLICE_release_2_0);; release_2_1) echo $(SLVT_SLICE_release_2_1);; esac); \
+	  SLVT_LIBS="$(SLVT_LIBS)" SLVT_DB=$$slice/eco/7_eco.odb SLVT_SPEF=$$slice/eco/7_eco.spef SLVT_SDC=$$slice/layout.sdc \
+	    SLVT_MODE=$$mode SLVT_LIST=$(SLVT_DIR)/slvt_$$release.tsv SLVT_PATHS=$(SLVT_DIR)/paths_$${release}_$$mode.tsv \
+	    $(PNR_CMD) $(PROJECT_DIR)/scripts/slvt_paths.tcl > $(SLVT_DIR)/paths_$${release}_$$mode.log 2>&1 \
+	    || { tail -5 $(SLVT_DIR)/paths_$${release}_$$mode.log; exit 1; }; \
+	  echo "slvt: $$release, $$mode mode"; grep "^slvt paths:" $(SLVT_DIR)/paths_$${release}_$$mode.log; \
+	done; done
+
+# Synchronizer resolution time and MTBF
+# Every synchronizer's first stage is timed to its second stage on the routed top, one corner a session, with the
+# slices read as their Liberty views. The inventory reads release 2.2's patched RTL (make release22-sources). The
+# table takes the flops' metastability fit from the characterization and fails without it.
+SYNC_TOP_ECO ?= $(RELEASE21_TOP_ECO)
+SYNC_SLICE_VIEWS ?= $(RELEASE21_VIEWS)
+SYNC_RTL ?= $(RELEASE22_SRC)/rtl
+SYNC_CROSSING_LIST ?= $(PROJECT_DIR)/signoff/csitx_2_2_crossings.toml
+SYNC_RATES = $(PROJECT_DIR)/scripts/synchronizer_rates.toml
+SYNC_CORNERS ?= slow typ fast
+MTBF_DIR = $(RELEASE22_DIR)/mtbf
+MTBF_FIT ?= $(PROJECT_DIR)/build/characterization/fit.csv
+MTBF_TABLE ?= $(PROJECT_DIR)/doc/synchronizer_mtbf.rst
+sync_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+SYNC_INVENTORY_CMD = $(PYTHON) $(PROJECT_DIR)/scripts/sync_inventory.py --netlist $(SYNC_TOP_ECO)/7_eco.v \
+  --rtl $(SYNC_RTL) --rates $(SYNC_RATES) --crossing-list $(SYNC_CROSSING_LIST)
+
+# Time one corner
+define sync_session
+	@echo "sync paths: $(1), log in $(MTBF_DIR)/sync_paths_$(1).log"
+	@SYNC_CORNER=$(1) SYNC_LEFS="$(FLAT_LEFS) $(SYNC_SLICE_VIEWS)/csitx_slice.lef" \
+	  SYNC_LIBS="$(call flat_libs,$(call sync_process,$(1))) $(SYNC_SLICE_VIEWS)/csitx_slice_$(1).lib" \
+	  SYNC_SDC="$(FLAT_SDC_func)" SYNC_NETLIST=$(SYNC_TOP_ECO)/7_eco.v SYNC_SPEF=$(SYNC_TOP_ECO)/7_eco.spef \
+	  SYNC_INVENTORY=$(MTBF_DIR)/inventory.csv SYNC_OUTPUT=$(MTBF_DIR)/resolution_$(1).csv \
+	  SYNC_CROSSINGS=$(MTBF_DIR)/crossings_$(1).csv \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/sync_paths.tcl > $(MTBF_DIR)/sync_paths_$(1).log 2>&1 \
+	  || { grep -E "FAIL|ERROR|Error" $(MTBF_DIR)/sync_paths_$(1).log; exit 1; }
+	@grep -E "^sync paths: (PASS|FAIL)|^sync paths: .*endpoints" $(MTBF_DIR)/sync_paths_$(1).log
+
+endef
+
+.PHONY: sync-resolution mtbf-table test-mtbf-table test-sync-inventory
+sync-resolution:
+	@mkdir -p $(MTBF_DIR)
+	$(SYNC_INVENTORY_CMD) --out $(MTBF_DIR)/inventory.csv
+	$(foreach corner,$(SYNC_CORNERS),$(call sync_session,$(corner)))
+	$(SYNC_INVENTORY_CMD) --out $(MTBF_DIR)/inventory.csv \
+	  --timing $(foreach corner,$(SYNC_CORNERS),$(MTBF_DIR)/resolution_$(corner).csv) \
+	  --crossings $(foreach corner,$(SYNC_CORNERS),$(MTBF_DIR)/crossings_$(corner).csv)
+
+mtbf-table: sync-resolution
+	@test -f $(MTBF_FIT) || { echo "mtbf: FAIL, $(MTBF_FIT) is missing, so make flop-characterize first"; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/mtbf_table.py --inventory $(MTBF_DIR)/inventory.csv --rates $(SYNC_RATES) \
+	  --timing $(foreach corner,$(SYNC_CORNERS),$(corner)=$(MTBF_DIR)/resolution_$(corner).csv) \
+	  --fit $(MTBF_FIT) --out $(MTBF_TABLE)
+
+# Checks on broken inputs
+# The table's cases are made up in place. The inventory's are copies of the routed top, each broken once.
+test-mtbf-table:
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/mtbf_table/run_cases.py --folder $(MTBF_DIR)/cases_table
+
+test-sync-inventory: sync-resolution
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/sync_inventory/run_cases.py --netlist $(SYNC_TOP_ECO)/7_eco.v \
+	  --rtl $(SYNC_RTL) --rates $(SYNC_RATES) --crossing-list $(SYNC_CROSSING_LIST) \
+	  --timing $(MTBF_DIR)/resolution_slow.csv --crossings $(MTBF_DIR)/crossings_slow.csv \
+	  --folder $(MTBF_DIR)/cases_inventory

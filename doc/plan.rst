@@ -752,3 +752,17 @@ Expected power, cells and area
 From release 2.0's breakdown: the unit's 2.084 mW of internal power is about 1.36 uW for each of its 1,536 flops at the workload's pixel rate. Clocking 6 of them a pixel, 32 gates (each counted as one and a half flops) and ``position`` leaves about 0.1 mW. The 28 flops of ``rc_sum``, ``rc_tag``, ``rc_valid`` and ``window_full`` add about 0.04 mW, and the read tree (both select polarities), the decoders, the idle entry gates' latches and the bank buses about 0.1 mW more. The unit's switching power falls with the data that no longer moves through the shift register. The clock tree's share below the unit's 16 gates, about 1,536 of the slice's clock sinks, becomes a tree of 16 bank gates and one active bank at a time, about 0.5 mW less. The slice is then expected at about 10.45 mW, inside its 11.3 mW goal, and the block at about 45.8 mW (the spine's 4.0 mW and four slices), inside 49.2 mW.
 
 Cells: the 1,536 scan flops stay. 272 gates replace 16 (ICGx4 after sizing, 0.306 um2 each, about 78 um2 more), the read tree takes about 1,530 two-way multiplexers' worth of cells (about 135 um2 as 0.087 um2 AOI22 cells), and the decoders and bank buses about 130 cells more. The shift register's flop-to-flop paths go, while the bank buses may take some hold buffers. Release 2.0's routed slice holds 2,873 um2 of cells and taps besides its 2,809 um2 of SRAMs (its final DEF), 66.4% of the 64.80 x 132.03 um core. The cells grow by about 240 um2, which puts the core at about 69%, in the same outline.
+
+Release 2.2 resets
+------------------
+
+Release 2.2 is the next release of the compact derivative. It changes neither the function nor a layout: both levels are release 2.1's routed layouts, and their netlists are proved equal to release 2.2's RTL. It builds the reset synchronizer's test bypass in RTL, gives each reset pin a minimum low time from a transistor-level characterization of the synchronizer's flop, and gives the MTBF of every synchronizer.
+
+Test bypass
+~~~~~~~~~~~
+
+Up to release 2.1 the bypass in ``reset_sync`` was the expression ``scan_mode ? rst_n_async : stage2_n``. Synthesis of release 1.3's and 2.1's sources builds the copies of the core and register resets each as one OA222 with the multiplexer's consensus term, ``(~scan_mode | rst_n_async) & (scan_mode | stage2_n) & (rst_n_async | stage2_n)``. With ``scan_mode`` at 0 the term changes nothing, but the sign-off crossing check follows it as a path of the raw reset into every flop that the core reset clears. The compact top's floorplan therefore found each such gate by its nets and rebuilt it as an AO22 (``CSITX_PLAIN_RESET_BYPASS`` in ``flow/compact.mk``), and any later layout of the top depended on that netlist edit.
+
+Release 2.2's ``reset_sync`` instantiates the bypass as kit cells, as it already instantiates its two flops: an INVx1 (``u_select``) makes the inverse of ``scan_mode``, and an AO22x2 (``u_bypass``) gives ``rst_n = (scan_mode & rst_n_async) | (~scan_mode & stage2_n)``. ``rst_n_async`` enters only at A2, in the product with A1 = ``scan_mode``. In the AO22's first stage (an AOI22) A1 at 0 turns off the nMOS in series with A2's and turns on the pMOS in parallel with A2's, so neither network depends on A2, and the output follows ``stage2_n`` through B1 = 1 and B2 alone. The cell has no consensus term for synthesis to add, and synthesis keeps instantiated cells as they are.
+
+The AO22 is the gate that the released top's floorplan built on the same nets, with synthesis' inverter of ``scan_mode``, so release 2.1's routed top already has this structure, and the equivalence checker proves its netlist equal to release 2.2's RTL. Release 2.2's top, synthesized afresh and placed without the rebuild, passes the sign-off crossing check, while release 2.1's RTL taken the same way, whose synthesis again gives both OA222 gates, fails it on ``rst_core_n`` (``make release22-bypass-check``). Releases 2.0 and 2.1 keep the rebuild in their builds, so they still build as released.

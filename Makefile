@@ -1447,13 +1447,16 @@ release22-bypass-check: release22-bypass-place
 # read the same layouts: the DEFs against release 2.1's hashes, the equivalence of both final netlists with release
 # 2.2's RTL, the top placed without the bypass rebuild, flat timing, the hand-off and flat timing on it, the budget
 # table, scan shift at both levels, the four-state run on release 2.2's RTL and the netlists, the targets, the
-# reset-domain crossings, the power breakdown, and releases 1.3's, 2.0's and 2.1's DEFs against their hashes.
+# reset-domain crossings, the power breakdown, release 2.2's bench on the sources of releases 2.1 and 1.3 and on
+# release 2.1's surviving mutant, the running length sum's proof and comparisons, the synchronizers' MTBF table with
+# its cases, and releases 1.3's, 2.0's and 2.1's DEFs against their hashes.
 # SIGNOFF_ARGS passes --record or --release to both sign-off runs.
 RELEASE22_STEPS = check-release22-layouts release22-equiv-slice release22-equiv-top release22-bypass-check \
   release22-signoff-slice release22-signoff-csitx release22-power release22-flat-timing release22-handoff \
   release22-flat-timing-handoff release22-budget-check release22-scan-shift-slice release22-scan-shift-csitx \
-  release22-four-state release22-check-targets reset-crossings-22 \
-  check-release13-defs check-release20-defs check-release21-defs
+  release22-four-state release22-check-targets reset-crossings-22 bench22-csitx-2-1 bench22-csitx-1-3 \
+  bench-mutant-2-1 ratesum-proof ratesum-proof-planted ratesum-compare ratesum-compare-planted ratesum-compare-mutant \
+  mtbf-table test-mtbf-table test-sync-inventory check-release13-defs check-release20-defs check-release21-defs
 RELEASE22_TARGET_ARGS = TARGET_SLICE_LIMITS=$(PROJECT_DIR)/signoff/slice_2_2.limits.toml \
   TARGET_TOP_LIMITS=$(PROJECT_DIR)/signoff/csitx_2_2.limits.toml TARGET_ARGS="--utilization $(RELEASE21_UTILIZATION)"
 .PHONY: signoff-2-2 release22-signoff-slice release22-signoff-csitx release22-power release22-flat-timing \
@@ -1642,3 +1645,136 @@ test-sync-inventory: sync-resolution
 	  --rtl $(SYNC_RTL) --rates $(SYNC_RATES) --crossing-list $(SYNC_CROSSING_LIST) \
 	  --timing $(MTBF_DIR)/resolution_slow.csv --crossings $(MTBF_DIR)/crossings_slow.csv \
 	  --folder $(MTBF_DIR)/cases_inventory
+
+# Induction proof of release 2.1's running length sum against release 2.0
+
+RATESUM_PROOF_DIR = $(BUILD_DIR)/ratesum_proof
+RATESUM_PROOF_WALL_S ?= 1800
+SBY_EXE ?= sby
+
+.PHONY: ratesum-proof ratesum-proof-planted
+
+# Gather both units, the harness and the invariant in a run folder
+# Arguments: run folder, new unit. Release 2.0's unit and a copy of the harness are renamed so that both elaborate
+# side by side.
+define ratesum_proof_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(RATESUM_TESTS)/ratesum_proof.sby $(RATESUM_TESTS)/ratesum_invariant.sv $(RATESUM_TESTS)/ratesum_harness.sv \
+	  $(RATESUM_TESTS)/icg_model.sv $(RATESUM_GATE) $(1)/
+	cp $(2) $(1)/slice_ratesum.sv
+	sed 's/^module slice_ratesum\b/module slice_ratesum_2_0/' $(RATESUM_OLD) > $(1)/slice_ratesum_2_0.sv
+	sed -e 's/^module ratesum_harness\b/module ratesum_harness_2_0/' -e 's/^  slice_ratesum u_unit/  slice_ratesum_2_0 u_unit/' \
+	  $(RATESUM_TESTS)/ratesum_harness.sv > $(1)/ratesum_harness_2_0.sv
+	@grep -q "^module slice_ratesum_2_0" $(1)/slice_ratesum_2_0.sv && grep -q "^  slice_ratesum_2_0 u_unit" $(1)/ratesum_harness_2_0.sv || \
+	  { echo "ratesum-proof: FAIL, release 2.0's unit was not renamed"; exit 1; }
+endef
+
+# Run one task of the proof
+# Arguments: run folder, task. The solver's closing word (PASS, FAIL, UNKNOWN, ERROR or TIMEOUT) goes to TASK.status.
+define ratesum_proof_task
+	@echo "ratesum-proof: running $(2) in $(1), budget $(RATESUM_PROOF_WALL_S) s"
+	@cd $(1) && start=$$(date +%s); code=0; timeout $(RATESUM_PROOF_WALL_S) $(SBY_EXE) -f ratesum_proof.sby $(2) > $(2).log 2>&1 || code=$$?; \
+	  word=$$(sed -n 's/.*\] DONE (\([A-Z]*\),.*/\1/p' $(2).log | tail -n 1); test -n "$$word" || word=NONE; \
+	  echo $$word > $(2).status; \
+	  grep -E "summary: (engine|successful|counterexample|  failed)" $(2).log | sed 's/^SBY *[0-9:]* //' || true; \
+	  echo "$(2): $$word, exit $$code in $$(( $$(date +%s) - start )) s" | tee $(2).result
+endef
+
+ratesum-proof: release21-sources release13-sources
+	$(call ratesum_proof_sources,$(RATESUM_PROOF_DIR)/proof,$(RATESUM_NEW))
+	$(call ratesum_proof_task,$(RATESUM_PROOF_DIR)/proof,read)
+	$(call ratesum_proof_task,$(RATESUM_PROOF_DIR)/proof,ports)
+	@cd $(RATESUM_PROOF_DIR)/proof && test "$$(cat read.status)" = PASS && test "$$(cat ports.status)" = PASS || \
+	  { echo "ratesum-proof: FAIL, read $$(cat read.status), ports $$(cat ports.status), see $(RATESUM_PROOF_DIR)/proof"; exit 1; }
+	@echo "ratesum-proof: PASS, read lemma and ports proved by induction"
+
+# The planted copy must give a counterexample trace, not a failed induction step or a time-out
+ratesum-proof-planted: release21-sources release13-sources
+	mkdir -p $(RATESUM_PROOF_DIR)/planted_unit
+	sed '$(RATESUM_PLANT)' $(RATESUM_NEW) > $(RATESUM_PROOF_DIR)/planted_unit/slice_ratesum.sv
+	@grep -q "11 - level" $(RATESUM_PROOF_DIR)/planted_unit/slice_ratesum.sv || { echo "ratesum-proof-planted: FAIL, the planted difference did not apply"; exit 1; }
+	$(call ratesum_proof_sources,$(RATESUM_PROOF_DIR)/planted,$(RATESUM_PROOF_DIR)/planted_unit/slice_ratesum.sv)
+	$(call ratesum_proof_task,$(RATESUM_PROOF_DIR)/planted,read_bmc)
+	@cd $(RATESUM_PROOF_DIR)/planted && test "$$(cat read_bmc.status)" = FAIL && \
+	  test -s ratesum_proof_read_bmc/engine_0/trace.vcd && \
+	  grep -m 1 "summary:   failed assertion" read_bmc.log | sed 's/.*summary: *//' > first_failure.txt || \
+	  { echo "ratesum-proof-planted: FAIL, the planted copy gave $$(cat read_bmc.status) and no trace, see $(RATESUM_PROOF_DIR)/planted"; exit 1; }
+	@echo "ratesum-proof-planted: PASS, planted copy caught, $$(cat $(RATESUM_PROOF_DIR)/planted/first_failure.txt)"
+
+# Release 2.2 bench on the sources of releases 2.1 and 1.3, and release 2.1's surviving mutant
+# A copy of a release's sources takes the bench patch, and a design file of its own lists the copy with the
+# twelve runs of the 2.2 bench. The mutant copy holds bit 4 of entry 111 of the third slice's running length sum
+# at 0, the mutant that survived the bench at release 2.1's top, in renamed copies of the slice and of its
+# running length sum that only u_slice2 uses. The windows run must fail there and pass on the unchanged copy.
+BENCH22_PATCH = $(PROJECT_DIR)/eco/release_2_2_bench.patch
+BENCH22_DIR = $(BUILD_DIR)/bench22
+BENCH22_REL = $(patsubst $(PROJECT_DIR)/%,%,$(BENCH22_DIR))
+BENCH22_RUNS = +test=workload,+test=lossless,+test=lossy,+test=rate +then=windows,+test=edges,+test=frames,+test=burst,+test=stall,+test=reset_core +then=reset_pulse_core,+test=reset_ppi +then=reset_pulse_ppi,+test=reset_reg +then=reset_pulse_reg,+test=regs
+BENCH22_ENTRY = s/assign entry\[index \* BANKS + bank\] = value;/assign entry[index * BANKS + bank] = (bank == 15 \&\& index == 6) ? (value \& 6'b101111) : value;/
+
+.PHONY: bench22-csitx-2-1 bench22-csitx-1-3 bench-mutant-2-1
+
+# Copy a release's sources and apply the bench patch
+# Arguments: source folder, copy
+define bench22_copy
+	@if grep -q "^-[^-]" $(BENCH22_PATCH); then echo "bench 2.2: FAIL, the patch removes lines"; exit 1; fi
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(1)/rtl $(1)/tb $(2)/
+	rm -f $(2)/rtl/*.rej $(2)/tb/*.rej $(2)/tb/*/*.rej
+	patch -p1 -s -d $(2) < $(BENCH22_PATCH)
+endef
+
+# Write the design file and sign-off configuration of a copy
+# Arguments: release design name, release source folder, copy, runs, name
+define bench22_config
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); old, new = sys.argv[2] + "/", sys.argv[3] + "/"; \
+	  d["files"] = [f.replace(old, new) for f in d["files"]] + sys.argv[6:]; \
+	  d["bench"]["files"] = [f.replace(old, new) for f in d["bench"]["files"]]; \
+	  d["bench"]["data"] = ["tests/cases", "tests/cases_2_2"]; d["bench"]["plusargs"] = sys.argv[4].split(","); \
+	  json.dump(d, open(sys.argv[5], "w"), indent=2)' \
+	  designs/$(1).json $(patsubst $(PROJECT_DIR)/%,%,$(2)) $(patsubst $(PROJECT_DIR)/%,%,$(3)) "$(4)" \
+	  $(BENCH22_DIR)/$(5).json $(6)
+	sed -e 's|^name = "$(1)"$$|name = "$(5)"|' -e 's|^design = "designs/$(1).json"$$|design = "$(BENCH22_REL)/$(5).json"|' \
+	  signoff/$(1).toml > $(BENCH22_DIR)/$(5).toml
+	@grep -q '^name = "$(5)"$$' $(BENCH22_DIR)/$(5).toml && grep -q '^design = "$(BENCH22_REL)/$(5).json"$$' $(BENCH22_DIR)/$(5).toml || \
+	  { echo "bench 2.2: FAIL, signoff/$(1).toml does not name $(1) and its design file"; exit 1; }
+endef
+
+bench22-csitx-2-1: release21-sources
+	$(call bench22_copy,$(RELEASE21_SRC),$(BENCH22_DIR)/src_2_1)
+	$(call bench22_config,csitx_2_1,$(RELEASE21_SRC),$(BENCH22_DIR)/src_2_1,$(BENCH22_RUNS),csitx_bench22_2_1)
+	$(SIGNOFF) run $(BENCH22_DIR)/csitx_bench22_2_1.toml --only design,bench -j $(THREADS) --out $(BENCH22_DIR)/run_2_1
+
+bench22-csitx-1-3: release13-sources
+	$(call bench22_copy,$(RELEASE13_SRC),$(BENCH22_DIR)/src_1_3)
+	$(call bench22_config,csitx_1_3,$(RELEASE13_SRC),$(BENCH22_DIR)/src_1_3,$(BENCH22_RUNS),csitx_bench22_1_3)
+	$(SIGNOFF) run $(BENCH22_DIR)/csitx_bench22_1_3.toml --only design,bench -j $(THREADS) --out $(BENCH22_DIR)/run_1_3
+
+# The windows run must pass on release 2.1 and fail on the mutant by a byte comparison, not by a bench that
+# could not run
+bench-mutant-2-1: release21-sources
+	$(call bench22_copy,$(RELEASE21_SRC),$(BENCH22_DIR)/mutant_src)
+	cd $(BENCH22_DIR)/mutant_src/rtl && \
+	  sed -e 's/^module slice_ratesum #(/module slice_ratesum_mutant #(/' -e "$(BENCH22_ENTRY)" slice_ratesum.sv > slice_ratesum_mutant.sv && \
+	  sed -e 's/^module csitx_slice #(/module csitx_slice_mutant #(/' -e 's/^  slice_ratesum u_ratesum (/  slice_ratesum_mutant u_ratesum (/' \
+	    csitx_slice.sv > csitx_slice_mutant.sv && \
+	  sed -i 's/^  csitx_slice u_slice2 (/  csitx_slice_mutant u_slice2 (/' csitx.sv
+	@cd $(BENCH22_DIR)/mutant_src/rtl && grep -q "6'b101111" slice_ratesum_mutant.sv && grep -q "^module slice_ratesum_mutant" slice_ratesum_mutant.sv && \
+	  grep -q "^  slice_ratesum_mutant u_ratesum" csitx_slice_mutant.sv && grep -q "^module csitx_slice_mutant" csitx_slice_mutant.sv && \
+	  test "$$(grep -c '^  csitx_slice_mutant u_slice' csitx.sv)" = 1 && grep -q "^  csitx_slice_mutant u_slice2 (" csitx.sv || \
+	  { echo "bench-mutant-2-1: FAIL, the mutant did not apply"; exit 1; }
+	$(call bench22_config,csitx_2_1,$(RELEASE21_SRC),$(BENCH22_DIR)/mutant_src,+test=windows,csitx_bench22_mutant,$(BENCH22_REL)/mutant_src/rtl/slice_ratesum_mutant.sv $(BENCH22_REL)/mutant_src/rtl/csitx_slice_mutant.sv)
+	$(call bench22_copy,$(RELEASE21_SRC),$(BENCH22_DIR)/clean_src)
+	$(call bench22_config,csitx_2_1,$(RELEASE21_SRC),$(BENCH22_DIR)/clean_src,+test=windows,csitx_bench22_clean)
+	$(SIGNOFF) run $(BENCH22_DIR)/csitx_bench22_clean.toml --only design,bench -j $(THREADS) --out $(BENCH22_DIR)/mutant_clean > $(BENCH22_DIR)/mutant_clean.log 2>&1; \
+	  echo $$? > $(BENCH22_DIR)/mutant_clean.status
+	-$(SIGNOFF) run $(BENCH22_DIR)/csitx_bench22_mutant.toml --only design,bench -j $(THREADS) --out $(BENCH22_DIR)/mutant_run > $(BENCH22_DIR)/mutant_run.log 2>&1; \
+	  echo $$? > $(BENCH22_DIR)/mutant_run.status
+	@test "$$(cat $(BENCH22_DIR)/mutant_clean.status)" = 0 && grep -q "^BENCH PASS" $(BENCH22_DIR)/mutant_clean/bench/run.test=windows.log || \
+	  { echo "bench-mutant-2-1: FAIL, the windows run does not pass on release 2.1, see $(BENCH22_DIR)/mutant_clean"; exit 1; }
+	@cd $(BENCH22_DIR)/mutant_run/bench && test "$$(cat ../../mutant_run.status)" != 0 && grep -q "^BENCH FAIL" run.test=windows.log && \
+	  grep "^ERROR.*bytes differ from the expected packet" run.test=windows.log > ../../mutant_errors.txt || \
+	  { echo "bench-mutant-2-1: FAIL, the mutant was not caught by a byte comparison, see $(BENCH22_DIR)/mutant_run"; exit 1; }
+	@echo "bench-mutant-2-1: PASS, mutant caught: $$(head -n 1 $(BENCH22_DIR)/mutant_errors.txt)"

@@ -59,18 +59,19 @@
       "+test=workload",
       "+test=lossless",
       "+test=lossy",
-      "+test=rate",
+      "+test=rate +then=windows",
       "+test=edges",
       "+test=frames",
       "+test=burst",
       "+test=stall",
-      "+test=reset_core",
-      "+test=reset_ppi",
-      "+test=reset_reg",
+      "+test=reset_core +then=reset_pulse_core",
+      "+test=reset_ppi +then=reset_pulse_ppi",
+      "+test=reset_reg +then=reset_pulse_reg",
       "+test=regs"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_2_2"
     ],
     "timescale": "1ns/1ps",
     "seconds": 20

@@ -37,18 +37,22 @@ function-slice-1-3: release13-sources
 function-csitx-1-3: release13-sources
 	$(SIGNOFF) run signoff/csitx_1_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-1-3-function
 
+bench-1-3: release13-sources
+	$(SIGNOFF) run signoff/csitx_1_3.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/csitx-1-3-bench
+
 # Continuous integration
-# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The bench
-# runs on release 1.3's sources at the top, whose coverage and mutants span the slice's RTL too. The slice's own
-# function checks on them (make function-slice-1-3) take another eight minutes, which would take CI past 20, and run
-# in make signoff with the slice's sign-off. The frozen sources are release 1.0's (make function-slice and
-# function-csitx run them). The compact derivative's slice is placed and its floorplan checked as well, the GDS
-# date script runs on its cases, and release 2.1's running length sum is compared with release 2.0's.
+# Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The bench's
+# twelve runs, the four-state run and scan shift run on release 2.2's sources, and the twelve runs on release 1.3's
+# at the top. Coverage and mutants of both releases take another ten minutes, which would take CI past 20, and run in
+# make signoff and make signoff-2-2 with the sign-off of each level (make function-csitx-1-3 and function-csitx-2-2
+# run them alone). The frozen sources are release 1.0's (make function-slice and function-csitx run them). The compact
+# derivative's slice is placed and its floorplan checked as well, the GDS date script runs on its cases, and release
+# 2.1's running length sum is compared with release 2.0's.
 CI_WORK = $(CI_DIR)/work
-CI_STAGES = model-test function-csitx-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
+CI_STAGES = model-test bench-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan \
   compact-place-slice compact-check-floorplan-slice test-gds-dates ratesum-compare ratesum-compare-planted \
-  ratesum-compare-mutant bench-2-2 release22-ci-scan-shift release22-ci-four-state
+  ratesum-compare-mutant bench-2-2 release22-ci-scan-shift release22-ci-four-state test-metastability-fit test-mtbf-table
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
@@ -1592,7 +1596,7 @@ slvt-by-stage: $(foreach release,$(SLVT_RELEASES),$(call slvt_files,$(release)))
 # Synchronizer resolution time and MTBF
 # Every synchronizer's first stage is timed to its second stage on the routed top, one corner a session, with the
 # slices read as their Liberty views. The inventory reads release 2.2's patched RTL (make release22-sources). The
-# table takes the flops' metastability fit from the characterization and fails without it.
+# table takes the flops' metastability fit that make flop-characterize commits in runs/data, and fails without it.
 SYNC_TOP_ECO ?= $(RELEASE21_TOP_ECO)
 SYNC_SLICE_VIEWS ?= $(RELEASE21_VIEWS)
 SYNC_RTL ?= $(RELEASE22_SRC)/rtl
@@ -1600,7 +1604,7 @@ SYNC_CROSSING_LIST ?= $(PROJECT_DIR)/signoff/csitx_2_2_crossings.toml
 SYNC_RATES = $(PROJECT_DIR)/scripts/synchronizer_rates.toml
 SYNC_CORNERS ?= slow typ fast
 MTBF_DIR = $(RELEASE22_DIR)/mtbf
-MTBF_FIT ?= $(PROJECT_DIR)/build/characterization/fit.csv
+MTBF_FIT ?= $(PROJECT_DIR)/runs/data/flop_fit.csv
 MTBF_TABLE ?= $(PROJECT_DIR)/doc/synchronizer_mtbf.rst
 sync_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 SYNC_INVENTORY_CMD = $(PYTHON) $(PROJECT_DIR)/scripts/sync_inventory.py --netlist $(SYNC_TOP_ECO)/7_eco.v \
@@ -1630,7 +1634,7 @@ sync-resolution:
 	  --crossings $(foreach corner,$(SYNC_CORNERS),$(MTBF_DIR)/crossings_$(corner).csv)
 
 mtbf-table: sync-resolution
-	@test -f $(MTBF_FIT) || { echo "mtbf: FAIL, $(MTBF_FIT) is missing, so make flop-characterize first"; exit 1; }
+	@test -f $(MTBF_FIT) || { echo "mtbf: FAIL, $(MTBF_FIT) is missing, so run make flop-characterize"; exit 1; }
 	$(PYTHON) $(PROJECT_DIR)/scripts/mtbf_table.py --inventory $(MTBF_DIR)/inventory.csv --rates $(SYNC_RATES) \
 	  --timing $(foreach corner,$(SYNC_CORNERS),$(corner)=$(MTBF_DIR)/resolution_$(corner).csv) \
 	  --fit $(MTBF_FIT) --out $(MTBF_TABLE)
@@ -1778,3 +1782,44 @@ bench-mutant-2-1: release21-sources
 	  grep "^ERROR.*bytes differ from the expected packet" run.test=windows.log > ../../mutant_errors.txt || \
 	  { echo "bench-mutant-2-1: FAIL, the mutant was not caught by a byte comparison, see $(BENCH22_DIR)/mutant_run"; exit 1; }
 	@echo "bench-mutant-2-1: PASS, mutant caught: $$(head -n 1 $(BENCH22_DIR)/mutant_errors.txt)"
+
+# Reset pin to synchronizer delays
+# Each edge of a reset pin is timed to both flops of its synchronizer on the routed top, one corner a session, so
+# that the minimum low time at the pin can cover the pulse's narrowing on the way.
+RESET_PULSE_CORNERS ?= slow fast
+define reset_pulse_session
+	@PULSE_CORNER=$(1) PULSE_LEFS="$(FLAT_LEFS) $(SYNC_SLICE_VIEWS)/csitx_slice.lef" \
+	  PULSE_LIBS="$(call flat_libs,$(call sync_process,$(1))) $(SYNC_SLICE_VIEWS)/csitx_slice_$(1).lib" \
+	  PULSE_SDC="$(FLAT_SDC_func)" PULSE_NETLIST=$(SYNC_TOP_ECO)/7_eco.v PULSE_SPEF=$(SYNC_TOP_ECO)/7_eco.spef \
+	  PULSE_OUTPUT=$(MTBF_DIR)/reset_pulse_$(1).csv \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/reset_pulse_paths.tcl > $(MTBF_DIR)/reset_pulse_$(1).log 2>&1 \
+	  || { grep -E "FAIL|ERROR|Error" $(MTBF_DIR)/reset_pulse_$(1).log; exit 1; }
+	@grep "^reset pulse paths:" $(MTBF_DIR)/reset_pulse_$(1).log
+
+endef
+
+.PHONY: reset-pulse-paths
+reset-pulse-paths:
+	@mkdir -p $(MTBF_DIR)
+	$(foreach corner,$(RESET_PULSE_CORNERS),$(call reset_pulse_session,$(corner)))
+
+# Transistor-level characterization of the synchronizer flops
+# The reset synchronizer's flop gets its minimum RESETN and SETN pulses, and both synchronizer flops their
+# metastability sweeps, in ngspice on the kit's cell netlist and models. The fit gives tau and the window of each
+# sweep, and the two small tables are copied into runs/data, where they are committed.
+FLOP_DIR = $(RELEASE22_DIR)/characterization
+FLOP_KIT ?= /opt/pdk/asap7
+.PHONY: flop-characterize test-metastability-fit
+flop-characterize:
+	$(PYTHON) $(PROJECT_DIR)/scripts/flop_characterize.py --folder $(FLOP_DIR) --kit $(FLOP_KIT) --threads $(THREADS)
+	$(PYTHON) $(PROJECT_DIR)/scripts/metastability_fit.py $(FLOP_DIR)/sweep_*.csv --output $(FLOP_DIR)/fit.csv
+	@mkdir -p $(PROJECT_DIR)/runs/data
+	{ echo "# Generated by scripts/flop_characterize.py (make flop-characterize): worst minimum pulse per corner and pin"; \
+	  cat $(FLOP_DIR)/pulse_summary.csv; } > $(PROJECT_DIR)/runs/data/flop_pulse.csv
+	{ echo "# Generated by scripts/metastability_fit.py from the sweeps of scripts/flop_characterize.py (make flop-characterize)"; \
+	  cat $(FLOP_DIR)/fit.csv; } > $(PROJECT_DIR)/runs/data/flop_fit.csv
+
+# Metastability fit on broken sweeps
+# A model sweep must pass with its own tau, and each broken sweep must fail for its own reason.
+test-metastability-fit:
+	$(PYTHON) $(PROJECT_DIR)/tests/cases/metastability_fit/run_cases.py --folder $(BUILD_DIR)/metastability_fit_cases

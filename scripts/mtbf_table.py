@@ -14,7 +14,8 @@ PREFIX = "mtbf:"
 YEAR = 365.25 * 24 * 3600
 RESOLUTION_COLUMNS = ["synchronizer", "first_stage", "cell", "destination_clock", "period_ps", "slack_ps",
                       "clock_to_output_ps", "second_stage", "sources"]
-FIT_COLUMNS = ["cell", "corner", "voltage", "temperature", "tau_ps", "tw_ps", "t_cq_nominal_ps", "points", "quality"]
+FIT_COLUMNS = ["cell", "event", "corner", "voltage_v", "temperature_c", "tau_ps", "tw_ps", "t_cq_nominal_ps", "t0_ps",
+               "points", "fit_low_s", "fit_high_s", "r_squared", "max_residual_ps"]
 
 # Library corners of the timing sessions
 TIMING_CORNERS = {
@@ -90,21 +91,38 @@ def read_fit(path, allow_placeholder):
     if placeholder and not allow_placeholder:
         fail(f"{path} is marked as a placeholder, and --allow-placeholder is not given")
     fits = {}
+    events = set()
     for where, row in rows:
         process = row["corner"].strip()[:2].upper()
         if process not in ("SS", "TT", "FF"):
             fail(f"{where}: cannot tell the process of corner '{row['corner']}'")
         fit = {
             "cell": row["cell"], "corner": row["corner"], "process": process,
-            "voltage": number(row["voltage"], where), "temperature": number(row["temperature"], where),
+            "voltage": number(row["voltage_v"], where), "temperature": number(row["temperature_c"], where),
             "tau": number(row["tau_ps"], where), "tw": number(row["tw_ps"], where),
-            "t_cq": number(row["t_cq_nominal_ps"], where), "points": row["points"], "quality": row["quality"]}
+            "t_cq": number(row["t_cq_nominal_ps"], where), "points": row["points"],
+            "quality": f"{number(row['r_squared'], where):.5f}", "events": [row["event"]]}
         if fit["tau"] <= 0 or fit["tw"] <= 0:
             fail(f"{where}: tau and Tw must be positive")
+        if (row["cell"], row["corner"], row["event"]) in events:
+            fail(f"{where}: a second fit of {row['cell']} {row['event']} at {row['corner']}")
+        events.add((row["cell"], row["corner"], row["event"]))
+
+        # Take the worst of a cell's events at a corner
+        # A rising and a falling input are separate fits. The larger tau, window and delay of the two stand for
+        # both, which can only lower the MTBF.
         key = (row["cell"], row["corner"])
         if key in fits:
-            fail(f"{where}: a second fit of {row['cell']} at {row['corner']}")
-        fits[key] = fit
+            other = fits[key]
+            if abs(other["voltage"] - fit["voltage"]) > 0.005 or abs(other["temperature"] - fit["temperature"]) >= 0.5:
+                fail(f"{where}: {row['cell']} at {row['corner']} is fitted at two conditions")
+            other["tau"] = max(other["tau"], fit["tau"])
+            other["tw"] = max(other["tw"], fit["tw"])
+            other["t_cq"] = max(other["t_cq"], fit["t_cq"])
+            other["quality"] = min(other["quality"], fit["quality"])
+            other["events"] += fit["events"]
+        else:
+            fits[key] = fit
     return fits, placeholder
 
 

@@ -62,11 +62,12 @@ def resolution(slack):
 
 # Made-up fit figures for the cases alone
 FIT = """\
-cell,corner,voltage,temperature,tau_ps,tw_ps,t_cq_nominal_ps,points,quality
-SDFHx1_ASAP7_75t_R,SS,0.63,100,20,10,90,12,0.999
-SDFHx1_ASAP7_75t_R,FF,0.77,0,8,5,35,12,0.999
-DFFASRHQNx1_ASAP7_75t_R,SS,0.63,100,22,12,95,12,0.999
-DFFASRHQNx1_ASAP7_75t_R,FF,0.77,0,9,6,38,12,0.999
+cell,event,corner,voltage_v,temperature_c,tau_ps,tw_ps,t_cq_nominal_ps,t0_ps,points,fit_low_s,fit_high_s,r_squared,max_residual_ps
+SDFHx1_ASAP7_75t_R,d_rise,SS,0.63,100,20,10,90,-400,12,1e-16,1e-14,0.999,0.5
+SDFHx1_ASAP7_75t_R,d_fall,SS,0.63,100,19,8,88,-400,12,1e-16,1e-14,0.999,0.5
+SDFHx1_ASAP7_75t_R,d_rise,FF,0.77,0,8,5,35,-150,12,1e-16,1e-14,0.999,0.5
+DFFASRHQNx1_ASAP7_75t_R,release,SS,0.63,100,22,12,95,-400,12,1e-16,1e-14,0.999,0.5
+DFFASRHQNx1_ASAP7_75t_R,release,FF,0.77,0,9,6,38,-150,12,1e-16,1e-14,0.999,0.5
 """
 
 
@@ -102,7 +103,7 @@ def main():
         failures += 1
 
     # Each broken input must fail for its own reason
-    fit_without = "".join(line + "\n" for line in FIT.splitlines() if not line.startswith("DFFASRHQNx1_ASAP7_75t_R,FF"))
+    fit_without = "".join(line + "\n" for line in FIT.splitlines() if not line.startswith("DFFASRHQNx1_ASAP7_75t_R,release,FF"))
     broken = {
         "missing_synchronizer": ({"slow.csv": "".join(resolution(930.0).splitlines(True)[:-1])},
                                  "no slow timing for u_reset.u_stage1"),

@@ -1460,7 +1460,8 @@ RELEASE22_STEPS = check-release22-layouts release22-equiv-slice release22-equiv-
   release22-flat-timing-handoff release22-budget-check release22-scan-shift-slice release22-scan-shift-csitx \
   release22-four-state release22-check-targets reset-crossings-22 bench22-csitx-2-1 bench22-csitx-1-3 \
   bench-mutant-2-1 ratesum-proof ratesum-proof-planted ratesum-compare ratesum-compare-planted ratesum-compare-mutant \
-  mtbf-table test-mtbf-table test-sync-inventory check-release13-defs check-release20-defs check-release21-defs
+  reset-pulse-paths mtbf-table test-mtbf-table test-sync-inventory test-metastability-fit check-release13-defs \
+  check-release20-defs check-release21-defs
 RELEASE22_TARGET_ARGS = TARGET_SLICE_LIMITS=$(PROJECT_DIR)/signoff/slice_2_2.limits.toml \
   TARGET_TOP_LIMITS=$(PROJECT_DIR)/signoff/csitx_2_2.limits.toml TARGET_ARGS="--utilization $(RELEASE21_UTILIZATION)"
 .PHONY: signoff-2-2 release22-signoff-slice release22-signoff-csitx release22-power release22-flat-timing \

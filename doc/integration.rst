@@ -3,6 +3,19 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 2.2
+-----------
+
+Release 2.2 changes no function, view or layout of release 2.1. Both levels are release 2.1's routed layouts, so you keep release 2.1's GDS, netlists, LEF, Liberty views, SPEF and SDCs. ``make release22-handoff`` gathers the same views into ``build/release_2_2/handoff``. The RTL builds the reset synchronizer's test bypass from kit cells, which only matters to a new layout of the top. Two things are new for you:
+
+* Your reset controller must hold each of ``rst_core_n``, ``rst_ppi_n`` and ``rst_reg_n`` low for at least 250 ps (Resets, below). This holds for releases 1.3 to 2.1 too, whose synchronizers use the same flop.
+* The MTBF of every synchronizer is given below. At the specification's slow corner, SS 0.63 V 100 C, the block's 30 synchronizers together give an MTBF of 8,060 years with the fastest input toggling that the design allows, and far more at TT and FF. At 0.63 V the flops resolve more slowly when they are cold: the time constant is 21.6 ps at 100 C, 36.4 ps at 0 C and 53.9 ps at -40 C, so the block's MTBF falls to 2.7e-4 years (2.4 hours) at SS 0.63 V 0 C and 1.4e-7 years (4 s) at SS 0.63 V -40 C, led by the synchronizers into ``clk_core``. Those corners lie outside the specification's, which signs timing off at SS 0.63 V 100 C and FF 0.77 V 0 C, and the kit has no cold slow Liberty to time them, so their resolution times are taken from the 100 C timing. No temperature between 0 C and 100 C was characterized. If your product can run slow silicon at 0.63 V colder than 100 C, raise the supply there or ask for three-stage synchronizers into ``clk_core``, which a later functional release would have to add.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+.. include:: synchronizer_mtbf.rst
+
 Release 2.1
 -----------
 
@@ -134,7 +147,7 @@ Pins are driven and loaded as by a BUFx4 cell with 5 fF (``pix_*``) or 10 fF (th
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a synchronizer in its domain, so you can drive them from any source. A reset of one domain alone is allowed at any time; the specification's section on link restart says what the link does. Keep each clock running while its reset is asserted. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while the other two resets are low too: from release 1.1 the register reset, seen in the other domains, clears the status crossings and the core's configuration, which the core and PPI resets no longer clear.
+Each reset pin is asserted asynchronously and released through a synchronizer in its domain, so you can drive them from any source. Your reset controller must hold each pin low for at least 250 ps (the interface specification, from release 2.2's characterization of the synchronizer's flop); a glitch on a reset net shorter than that can leave a synchronizer half cleared. A reset of one domain alone is allowed at any time; the specification's section on link restart says what the link does. Keep each clock running while its reset is asserted. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while the other two resets are low too: from release 1.1 the register reset, seen in the other domains, clears the status crossings and the core's configuration, which the core and PPI resets no longer clear.
 
 Power
 -----

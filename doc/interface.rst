@@ -172,7 +172,7 @@ Ports
      - north
      - chain outputs
 
-Every output is driven from a flop. The flops reset synchronously, so ``pix_ready``, ``ppi_request_hs`` and ``reg_ack`` fall at the first edge of their clock after the reset pin is asserted. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
+Every output is driven from a flop. The flops reset synchronously, so ``pix_ready``, ``ppi_request_hs`` and ``reg_ack`` fall at the first edge of their clock after the reset pin is asserted. Hold each reset pin low for at least 250 ps. A shorter pulse can leave the pin's reset synchronizer half cleared. A pulse of that length resets its domain wherever it falls between two clock edges. In functional mode ``scan_en`` and ``scan_mode`` must be 0.
 
 Pixel port
 ----------

@@ -518,7 +518,7 @@ The restart's PPI state has three bits as well, in the binary code that synthesi
 Link restart
 ------------
 
-The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports restart together through a handshake, so that a reset of either side alone, however short, never leaves stale words in the link:
+The packet FIFO, the merge, the packetizer and the slices' FIFOs and reports restart together through a handshake, so that a reset of either side alone, however short above the pins' minimum low time of 250 ps, never leaves stale words in the link:
 
 #. The core side enters restart when ``rst_core_n`` is asserted or when the PPI side requests it. In restart, the slices are held in reset, the merge and the FIFO's write pointer are cleared, ``pix_ready`` is low and pixels are discarded. The core side raises its restart request to the PPI side.
 #. A reset of the PPI domain ends any burst at once and raises the PPI side's own request, which the core side answers by entering restart.
@@ -766,3 +766,33 @@ Up to release 2.1 the bypass in ``reset_sync`` was the expression ``scan_mode ? 
 Release 2.2's ``reset_sync`` instantiates the bypass as kit cells, as it already instantiates its two flops: an INVx1 (``u_select``) makes the inverse of ``scan_mode``, and an AO22x2 (``u_bypass``) gives ``rst_n = (scan_mode & rst_n_async) | (~scan_mode & stage2_n)``. ``rst_n_async`` enters only at A2, in the product with A1 = ``scan_mode``. In the AO22's first stage (an AOI22) A1 at 0 turns off the nMOS in series with A2's and turns on the pMOS in parallel with A2's, so neither network depends on A2, and the output follows ``stage2_n`` through B1 = 1 and B2 alone. The cell has no consensus term for synthesis to add, and synthesis keeps instantiated cells as they are.
 
 The AO22 is the gate that the released top's floorplan built on the same nets, with synthesis' inverter of ``scan_mode``, so release 2.1's routed top already has this structure, and the equivalence checker proves its netlist equal to release 2.2's RTL. Release 2.2's top, synthesized afresh and placed without the rebuild, passes the sign-off crossing check, while release 2.1's RTL taken the same way, whose synthesis again gives both OA222 gates, fails it on ``rst_core_n`` (``make release22-bypass-check``). Releases 2.0 and 2.1 keep the rebuild in their builds, so they still build as released.
+
+Minimum reset low time
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset pin drives the clear pin (RESETN) of its synchronizer's first stage and the set pin (SETN) of the second, both ``DFFASRHQNx1_ASAP7_75t_R``, whose Liberty gives no minimum pulse width on either pin. A pulse shorter than the flop needs can leave a stage half cleared or set, so the synchronizer's output could glitch or stay high while some of the domain's flops see the reset.
+
+The flop was simulated at transistor level with the kit's models and cell netlist (``make flop-characterize``, ``runs/release_2_2.rst``), each input driven by a BUFx2 as the block's buffers drive it. A low pulse was placed at six phases of the 1.111 ns clock, with each initial state and data value, and its width stepped by 5 ps and then 1 ps. A width passes when the flop's output reaches and holds the cleared or set level until the next rising edge. The worst phase is a pulse that ends just before a rising edge, since the output must finish its change before that edge:
+
+.. list-table:: Shortest low pulse at the flop's pin
+   :header-rows: 1
+
+   * - Corner
+     - RESETN
+     - SETN
+   * - SS 0.63 V 100 C
+     - 106.1 ps
+     - 76.8 ps
+   * - TT 0.70 V 25 C
+     - 65.1 ps
+     - 45.6 ps
+   * - FF 0.77 V 0 C
+     - 43.0 ps
+     - 29.3 ps
+
+On the routed top each pin reaches both flops through its buffers with a fall that is up to 6.5 ps slower than the rise at the slow corner (``rst_core_n``; 2.5 ps for ``rst_ppi_n`` and 2.0 ps for ``rst_reg_n``), so the pulse narrows by that much on the way (``make reset-pulse-paths``). The pin therefore needs 112.6 ps at the slow corner. The characterization covers no process variation, supply noise or aging, and drives the pins with slews close to the layout's (32 to 43 ps at SS), so a factor of two is kept as margin: every reset pin must stay low for at least 250 ps. That is 0.23 of a ``clk_core`` period, so a pulse shorter than a clock cycle still resets its domain, as the specification intends. The synchronizer then holds its output low until the second edge of its clock after the pin rises, so the domain sees the reset for at least one edge whatever the pulse's phase.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+The block has 30 synchronizers: the release of each reset synchronizer (its first stage cleared by the pin and released against its clock) and 27 ``sync_bit`` first stages, ten of them on the packet FIFO's Gray pointers. The MTBF of one is exp(t_r / tau) / (Tw x f_clk x f_data). The metastability sweep of each first stage's cell gives tau and Tw: the clock-to-output delay against the offset of the data (or of the clear's release) from the clock edge, fitted as a straight line in the logarithm of the offset near the balance point, with Tw chosen so that Tw x exp(-t_r / tau) is the window of offsets that resolve later than t_r beyond the nominal delay. Where a cell has a fit for a rising and a falling input, the larger tau and Tw are taken. t_r is the setup slack from the first stage's clock pin to the second stage's data pin on the routed top with its parasitics, which is the time beyond the nominal clock-to-output delay that the path leaves. f_clk is the destination clock, and f_data the fastest toggling that the design allows at the input: half the source clock for a Gray pointer bit, the source clock for a handshake level that a reset can cut short, and one release every two cycles for a reset pin, which the interface does not bound. The fits, the rates and the table are in the integration notes (Synchronizer MTBF), and the method and sweeps in ``runs/release_2_2.rst``.

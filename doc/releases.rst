@@ -20,6 +20,69 @@ and ``runs/release_2_1.rst`` records the runs. Integration takes again the slice
 and SDCs and the top's GDS, Liberty views and SDCs from ``build/release_2_1/handoff`` (``doc/integration.rst``,
 Release 2.1).
 
+Release 2.1 targets against measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the build whose inputs are those of commit bb4303e, which release 2.1's commit 2a579b6 keeps
+(``runs/release_2_1.rst``, and a fresh clone of the release commit in ``runs/make_signoff_2_1.rst``). Its
+specification is release 2.0's with the power goals of at most 11.3 mW for the slice and 49.2 mW for the block on
+the workload. Release 2.1's top is release 2.0's routed top, so its top-level layout figures are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.1
+     - Run
+   * - setup slack, flat across both levels, func, slow
+     - +70.4 ps
+     - ``make release21-flat-timing``
+   * - hold slack, flat, slow / fast
+     - func +28.2 / +10.0 ps, shift +28.2 / +10.0 ps
+     - as above
+   * - slice setup / hold slack in sign-off
+     - +75.8 / +9.1 ps
+     - ``signoff/slice_2_1.toml``
+   * - top setup / hold slack in sign-off, slices by their views
+     - +211.0 / +9.8 ps
+     - ``signoff/csitx_2_1.toml``
+   * - clock insertion to every flop and SRAM, both levels
+     - 344.7 ps slow, 214.8 ps fast
+     - flat timing
+   * - clock insertion to each slice's clock pin
+     - 108.1 to 108.2 ps
+     - flat timing
+   * - core skew across both levels
+     - 25.9 ps slow, 18.2 ps fast
+     - flat timing
+   * - partition constraints
+     - ``constraints/slice_compact.sdc`` as in release 2.0, every margin non-negative (11 ps at the least)
+     - ``make release21-budget-check`` (``constraints/budget_2_1.rst``)
+   * - SLVT share
+     - 7.2% slice, 3.0% top, 6.2% over the block
+     - ``make release21-check-targets``
+   * - slice area and utilization
+     - 8,985 um2 (66.96 x 134.19 um), 68.0%
+     - as above
+   * - die
+     - 148.24 x 310.70 um, 46,058 um2, 2.10
+     - the sign-off command's goals
+   * - channels between slices
+     - 9.960 and 9.996 um
+     - targets check
+   * - static IR drop, 1.2 mW per SRAM
+     - 0.73% top, 0.27% slice
+     - the sign-off command's ir check
+   * - power on the workload, top with four slices
+     - 44.74 mW (slice 10.18 mW)
+     - the sign-off command's power check, ``make release21-power``
+   * - sustained throughput
+     - 3.973
+     - testbench run ``test=workload``
+   * - cells placed
+     - 73,219 (4 x 13,872 and 17,731)
+     - targets check
+
 Release 2.0, the compact derivative
 -----------------------------------
 

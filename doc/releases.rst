@@ -1,9 +1,23 @@
 Release history
 ===============
 
-Release 1.0 is the frozen design, signed off at both levels. Releases 1.1, 1.2 and 1.3 are functional ECOs on routed databases, each with its RTL change as a patch in ``eco/``. Release 2.0 is release 1.3's RTL laid out again in a smaller outline, and release 2.1 changes one unit of its slice for power. Each release's sign-off record is in ``runs/`` (``runs/release_1_0.rst`` to ``runs/release_1_3.rst``, ``runs/compact.rst`` and ``runs/release_2_1.rst``).
+Release 1.0 is the frozen design, signed off at both levels. Releases 1.1, 1.2 and 1.3 are functional ECOs on routed databases, each with its RTL change as a patch in ``eco/``. Release 2.0 is release 1.3's RTL laid out again in a smaller outline, release 2.1 changes one unit of its slice for power, and release 2.2 keeps release 2.1's layouts with the reset synchronizer's bypass in RTL and a characterized reset low time and MTBF. Each release's sign-off record is in ``runs/`` (``runs/release_1_0.rst`` to ``runs/release_1_3.rst``, ``runs/compact.rst``, ``runs/release_2_1.rst`` and ``runs/release_2_2.rst``).
 
 The RTL is frozen at commit 28b7675. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. The changes of releases 1.1 and 1.2 are the patches ``eco/release_1_1.patch`` and ``eco/release_1_2.patch``, for the faults in their errata, and release 1.3's is ``eco/release_1_3.patch``, for the SRAMs' clock power.
+
+Release 2.2
+-----------
+
+Release 2.2 is the next release of the compact derivative and changes no function and no layout. Its RTL
+(``eco/release_2_2.patch``, after the patches of releases 1.1 to 2.1) builds the reset synchronizer's test bypass
+from an INVx1 and an AO22x2 in ``reset_sync``, the cells that the released top's floorplan had rebuilt, so that no
+later layout of the top needs that netlist edit. Both levels are release 2.1's routed layouts, proved equal to
+release 2.2's RTL. The interface specification gains a minimum low time of 250 ps for each reset pin, and the
+integration notes the MTBF of every synchronizer, both from a transistor-level characterization of the synchronizer
+flops. The bench gains a run that catches release 2.1's surviving top mutant and short reset pulses in mid-traffic
+(``eco/release_2_2_bench.patch``), and the running length sum is proved against release 2.0's by induction.
+Integration keeps release 2.1's views (``doc/integration.rst``, Release 2.2), and ``runs/release_2_2.rst`` records
+the runs.
 
 Release 2.1
 -----------

@@ -79,3 +79,9 @@ release_slice_2_1,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--release for rel
 release_csitx_2_1,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--release for release 2.1: SIGNOFF PASS with 30 checks, record 18 of 18, levels 1 of 1; power 44.737 mW"
 ci_release_2_1,all,CI,,,,,,,"fresh clone of 2a579b6 (release 2.1) with an empty environment and HOME: .ci/run, 20 passed, 0 failed, 886 s"
 make_signoff_2_1,both,sign-off,0.0704,0.000,0.0100,0,0,,"fresh clone of 2a579b6 (release 2.1), make signoff-2-1 THREADS=6 SIGNOFF_ARGS=--release: 23 passed, 0 failed in 112.5 min; DEFs and GDS byte for byte the release build's; figures as the README"
+bypass_place_2_2,csitx,placement,,,,,,,"release 2.2's top synthesized afresh and placed without the bypass rebuild: sign-off crossings 15 of 15; release 2.1's RTL the same way: 14 of 15, fails on rst_core_n"
+flop_characterize_2_2,cells,characterization,,,,,,,"DFFASRHQNx1 and SDFHx1 in ngspice with the kit's models, 42 min at 6 threads: RESETN needs 106.1 ps at SS 100 C; tau 21.6 ps at SS 100 C, 36.4 ps at SS 0 C, 53.9 ps at SS -40 C"
+mtbf_2_2,csitx,MTBF,,,,,,,"30 synchronizers on the routed top: block MTBF 8,060 years at SS 100 C, 2.7e-4 years at SS 0 C, 1.4e-7 years at SS -40 C (100 C timing)"
+ratesum_proof_2_2,slice,proof,,,,,,,"running length sum against release 2.0's by k-induction (read lemma 180 s, ports 9 s), last step argued; planted copy fails in 14 s"
+record_slice_2_2,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on release 2.2's slice (release 2.1's routed slice): SIGNOFF PASS with 28 checks, 14 figures written; figures equal release 2.1's"
+record_csitx_2_2,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on release 2.2's top (release 2.1's routed top): SIGNOFF PASS with 29 checks, 16 figures written; mutants 28 of 30 (27 in release 2.1)"

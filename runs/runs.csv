@@ -85,3 +85,4 @@ mtbf_2_2,csitx,MTBF,,,,,,,"30 synchronizers on the routed top: block MTBF 8,060 
 ratesum_proof_2_2,slice,proof,,,,,,,"running length sum against release 2.0's by k-induction (read lemma 180 s, ports 9 s), last step argued; planted copy fails in 14 s"
 record_slice_2_2,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on release 2.2's slice (release 2.1's routed slice): SIGNOFF PASS with 28 checks, 14 figures written; figures equal release 2.1's"
 record_csitx_2_2,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on release 2.2's top (release 2.1's routed top): SIGNOFF PASS with 29 checks, 16 figures written; mutants 28 of 30 (27 in release 2.1)"
+ci_release_2_2,all,CI,,,,,,,"fresh clone of bc9fc93 (release 2.2) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 850 s, beside a sign-off run"

@@ -19,6 +19,12 @@ flops. The bench gains a run that catches release 2.1's surviving top mutant and
 Integration keeps release 2.1's views (``doc/integration.rst``, Release 2.2), and ``runs/release_2_2.rst`` records
 the runs.
 
+Release 2.2 is commit bc9fc93. Both levels pass the sign-off command's release bars: ``SIGNOFF PASS slice_2_2: 28
+passed`` and ``SIGNOFF PASS csitx_2_2: 29 passed``, in ``make signoff-2-2 THREADS=6 SIGNOFF_ARGS=--release`` in a
+fresh clone of the commit, which rebuilt releases 1.3, 2.0 and 2.1 from history and passed 32 of 32 steps in 86.2
+minutes with the README's figures (``runs/make_signoff_2_2.rst``). Neither level has a pending list, so nothing is
+waived.
+
 Release 2.1
 -----------
 

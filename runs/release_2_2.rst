@@ -347,7 +347,10 @@ table line for line. The function checks differ as the bench does:
   ``reset_sync.sv``, one of them never taken, is now a cell. The slice's is 99.546% and 99.468%, as before.
 * The twelve runs take 164 s at the top (release 2.1: 124 s), with the new tests, and 126 s at the slice.
 
-Both levels then ran under the release bars in a fresh clone of the release commit (``runs/make_signoff_2_2.rst``).
+Both levels then ran under the release bars (``--release``) in a fresh clone of the release commit, in ``make
+signoff-2-2 THREADS=6 SIGNOFF_ARGS=--release`` (32 of 32 steps in 86.2 minutes, ``runs/make_signoff_2_2.rst``):
+``SIGNOFF PASS slice_2_2: 28 passed`` with record 16 of 16 and ``SIGNOFF PASS csitx_2_2: 29 passed`` with levels 1 of
+1 and record 18 of 18, every figure as above, and the DEFs and GDS files byte for byte this build's.
 
 Release 2.1 against release 2.2
 -------------------------------

@@ -86,3 +86,5 @@ ratesum_proof_2_2,slice,proof,,,,,,,"running length sum against release 2.0's by
 record_slice_2_2,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on release 2.2's slice (release 2.1's routed slice): SIGNOFF PASS with 28 checks, 14 figures written; figures equal release 2.1's"
 record_csitx_2_2,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on release 2.2's top (release 2.1's routed top): SIGNOFF PASS with 29 checks, 16 figures written; mutants 28 of 30 (27 in release 2.1)"
 ci_release_2_2,all,CI,,,,,,,"fresh clone of bc9fc93 (release 2.2) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 850 s, beside a sign-off run"
+make_signoff_2_2,both,sign-off,0.0704,0.000,0.0100,0,0,,"fresh clone of bc9fc93 (release 2.2), make signoff-2-2 THREADS=6 SIGNOFF_ARGS=--release: 32 passed, 0 failed in 86.2 min; DEFs and GDS byte for byte the release build's; figures as the README"
+ci_release_2_2_records,all,CI,,,,,,,"fresh clone of 86efabb (inputs of release 2.2) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 487 s, beside a sign-off run"

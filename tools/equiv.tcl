@@ -14,7 +14,8 @@ proc fail {text} {
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs below.
 set top [setting EQUIV_TOP]
 set folder [file normalize [setting EQUIV_FOLDER]]
-set stages [file normalize [setting EQUIV_STAGES]]
+set stages [setting EQUIV_STAGES]
+if {$stages ne "none"} { set stages [file normalize $stages] }
 set netlist [file normalize [setting EQUIV_NETLIST]]
 set threads [setting EQUIV_THREADS]
 set removed [setting EQUIV_REMOVE]
@@ -77,8 +78,12 @@ puts -nonewline $handle [join $lines "\n"]
 close $handle
 
 # Copy the synthesis stages as hints
-if {![file exists $stages/hints.lec]} { fail "no synthesis stages in $stages" }
-file copy $stages inputs/stages
+# A netlist that is not the stages' own synthesis, such as a functional ECO's, can run without them (none), since
+# hints that name other registers lead the search astray.
+if {$stages ne "none"} {
+  if {![file exists $stages/hints.lec]} { fail "no synthesis stages in $stages" }
+  file copy $stages inputs/stages
+}
 
 # Write the job
 # The held inputs go in as constants, and several clocks turn the control rule off, as eqcheck asks.
@@ -102,7 +107,7 @@ if {[llength $clocks] > 1} { puts $job "control_rule: off" }
 set held {}
 foreach pair [setting EQUIV_HOLD] { lappend held [string map {= {: }} $pair] }
 if {[llength $held]} { puts $job "constants: \{[join $held {, }]\}" }
-puts $job "hints: \['inputs/stages'\]"
+if {$stages ne "none"} { puts $job "hints: \['inputs/stages'\]" }
 puts $job "threads: $threads"
 puts $job "budget_wall_s: [setting EQUIV_WALL_S]"
 puts $job "report_json: 'report.json'"

@@ -489,7 +489,7 @@ flat-timing:
 	      FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
 	      $(PNR_CMD) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_LOGS)/$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
-	    grep -E "^flat timing: (pass|FAIL|PASS|info)|^flat timing: clk_core" $(FLAT_LOGS)/$${mode}_$$corner.log; \
+	    grep -E "^flat timing: (pass|FAIL|PASS|info)|^flat timing: clk_(core|ppi|reg) " $(FLAT_LOGS)/$${mode}_$$corner.log; \
 	    if [ $$status -ne 0 ]; then failed=$$((failed + 1)); echo "flat timing: $$mode at $$corner exited $$status"; fi; \
 	  done; \
 	done; \

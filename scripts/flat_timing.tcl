@@ -92,27 +92,38 @@ if {$corner ne "slow"} {
 if {$corner eq "slow"} { report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 }
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
-# Collect the core clock's sinks
-# Every flop and SRAM clock pin of the spine and of each slice, at its latest arrival.
-set sinks [dict create]
-foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk_core]] {
-  set name [get_full_name $pin]
-  set part spine
-  foreach slice $slices {
-    if {[string match "$slice/*" $name]} { set part $slice }
+# Collect each clock's sinks
+# Every flop and SRAM clock pin of the spine and of each slice, at its latest arrival. The PPI and register clocks
+# reach the spine alone, and the partition constraints count their port delays from the mean arrival, so only this
+# bounds their trees.
+set clocks {clk_core clk_ppi clk_reg}
+set insertion [dict create]
+foreach clock $clocks {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+    set name [get_full_name $pin]
+    set part spine
+    foreach slice $slices {
+      if {[string match "$slice/*" $name]} { set part $slice }
+    }
+    dict lappend sinks $part [list [get_property $pin arrival_max_rise] $name]
   }
-  dict lappend sinks $part [list [get_property $pin arrival_max_rise] $name]
-}
+  if {[dict size $sinks] == 0} {
+    puts "flat timing: FAIL, $clock reaches no flop or SRAM"
+    exit 2
+  }
 
-# Report each part's insertion
-set all {}
-dict for {part entries} $sinks {
-  set entries [lsort -real -index 0 $entries]
-  set all [concat $all $entries]
-  puts [format "flat timing: clk_core %-8s %5d sinks, insertion %6.1f to %6.1f ps, latest %s" $part \
-    [llength $entries] [lindex $entries 0 0] [lindex $entries end 0] [lindex $entries end 1]]
+  # Report each part's insertion
+  set all {}
+  dict for {part entries} $sinks {
+    set entries [lsort -real -index 0 $entries]
+    set all [concat $all $entries]
+    puts [format "flat timing: %-8s %-8s %5d sinks, insertion %6.1f to %6.1f ps, latest %s" $clock $part \
+      [llength $entries] [lindex $entries 0 0] [lindex $entries end 0] [lindex $entries end 1]]
+  }
+  dict set insertion $clock [lsort -real -index 0 $all]
 }
-set all [lsort -real -index 0 $all]
+set all [dict get $insertion clk_core]
 
 # Read the insertion that the partition constraints assume
 # The slice's SDC gives it as the source latency of clk_core, and the top's tree must reach each slice within it.
@@ -140,7 +151,9 @@ puts "flat timing: info: the partition constraints assume $top_limit ps of inser
 foreach slice $slices {
   judge "insertion to $slice/clk_core" [get_property [get_pins $slice/clk_core] arrival_max_rise] max $top_limit
 }
-judge "insertion to every flop and SRAM" [lindex $all end 0] max [setting FLAT_INSERTION_PS]
+foreach clock $clocks {
+  judge "insertion to every flop and SRAM, $clock" [lindex [dict get $insertion $clock] end 0] max [setting FLAT_INSERTION_PS]
+}
 judge "core skew across both levels" [expr {[lindex $all end 0] - [lindex $all 0 0]}] max [setting FLAT_SKEW_PS]
 report_clock_skew -clock clk_core
 

@@ -11,6 +11,7 @@ CELL = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;", re.M)
 MODULE = re.compile(r"^module\s+(\S+?)\s*\(", re.M)
+SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
 def fail(text):
@@ -147,6 +148,24 @@ def main():
     ports, cells = read_netlist(arguments.netlist, arguments.top)
     base_ports, base_cells = read_netlist(arguments.base, arguments.top)
     print(f"eco cones: {len(cells)} cells in {arguments.netlist}, {len(base_cells)} in {arguments.base}")
+
+    # Match registers whose names differ in their type suffix alone
+    # Synthesis names a register after its RTL signal and the generic flop it inferred, and the inferred type can
+    # change between runs (a synchronous reset recognized or not), so such a register takes the base's name.
+    def stem(name):
+        return SUFFIX.sub("", name)
+
+    base_stems = {}
+    for name, (master, _) in base_cells.items():
+        if is_register(master):
+            base_stems.setdefault(stem(name), []).append(name)
+    renamed = 0
+    for name in [name for name, (master, _) in cells.items() if is_register(master) and name not in base_cells]:
+        matches = base_stems.get(stem(name), [])
+        if len(matches) == 1 and matches[0] not in cells:
+            cells[matches[0]] = cells.pop(name)
+            renamed += 1
+    print(f"eco cones: {renamed} registers take the base's name, which differs in the type suffix alone")
 
     # Find each net's driver
     drivers = {}

@@ -259,15 +259,16 @@ puts "patch: [llength $removed] cells removed"
 step "sweep"
 
 # Place each new cell at the centre of the placed cells it connects to
-# Cells of a cone meet their neighbours over several passes; clock and scan nets are left out.
-proc neighbour_centre {inst} {
+# Cells of a cone meet their neighbours over several passes; clock and scan nets are left out, and so are nets of
+# more than 40 pins until a cell has no other way to its neighbours, such as the enable of a wide register.
+proc neighbour_centre {inst {fanout 40}} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
-    if {[llength [$net getITerms]] > 40} continue
+    if {[llength [$net getITerms]] > $fanout} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
@@ -290,11 +291,11 @@ proc neighbour_centre {inst} {
 }
 
 set pending [concat [dict keys $new_registers] $new_cells]
-for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
+for {set pass 0} {$pass < 40 && [llength $pending]} {incr pass} {
   set later {}
   foreach name $pending {
     set inst [$block findInst $name]
-    set centre [neighbour_centre $inst]
+    set centre [neighbour_centre $inst [expr {$pass < 20 ? 40 : 1000000}]]
     if {$centre eq {}} {
       lappend later $name
       continue

@@ -48,8 +48,9 @@ order, and the north edge's pitch is 0.72 um instead of 0.816 um. The tables bel
 the spare cells of both levels, and the other sections hold for it with the figures of the README.
 
 The slice of release 2.0 has its own partition constraints, ``constraints/slice_compact.sdc``, which the hand-off
-carries as ``slice.sdc`` with their budget tables before and after the one rebudget
-(``constraints/budget_compact_before.rst`` and ``budget_compact_after.rst``). They keep release 1.0's shares of the
+carries as ``slice.sdc`` with their budget tables before and after the rebudget that stands, the second of two
+(``constraints/budget_compact_before.rst`` and ``budget_compact_after.rst``). The top's side of ``seg_step`` keeps
+its hold budget only with the buffers that the top's ECO stage puts on those nets. They keep release 1.0's shares of the
 period and move the -min delays of ``rc_sum``, ``rc_tag``, ``seg_line``, ``seg_step`` and ``scan_in``.
 
 .. include:: csitx_compact_pins.rst

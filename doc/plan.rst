@@ -684,7 +684,7 @@ Clock
 Port budgets and spares
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The released partition constraints (``constraints/slice.sdc``) are tried unchanged first, with a budget table from the derivative's flat timing on all four instances. Flat slack alone would not show that each side keeps within its share, so the table gives every port in every instance two margins, in setup and in hold: the top's (the port's budgeted outside share against the flat outside delay) and the slice's (the inside share against the slice's own path). If every margin is non-negative, the set holds for the derivative. Otherwise the derivative gets a set of its own, rebudgeted once from its flat timing, and the released set stays as it is. The released set left the top's hold margin of ``rc_sum`` at -7 ps in the lower slices, so the derivative has its own set, ``constraints/slice_compact.sdc``. It keeps the released shares and moves the -min delay of every group that lay within 15 ps of an end of its hold window to the middle of that window (``constraints/budget_compact_before.rst`` and ``budget_compact_after.rst``). Spare cells are placed as in releases 1.2 and 1.3: 2% of the slice's cells by the context store, the coder and the packer, and 2.5% of the top's in the band and the channels, each level's on its routed layout ahead of its ECO rounds.
+The released partition constraints (``constraints/slice.sdc``) are tried unchanged first, with a budget table from the derivative's flat timing on all four instances. Flat slack alone would not show that each side keeps within its share, so the table gives every port in every instance two margins, in setup and in hold: the top's (the port's budgeted outside share against the flat outside delay) and the slice's (the inside share against the slice's own path). If every margin is non-negative, the set holds for the derivative. Otherwise the derivative gets a set of its own, rebudgeted once from its flat timing, and the released set stays as it is. The released set left the top's hold margin of ``rc_sum`` at -7 ps in the lower slices, so the derivative has its own set, ``constraints/slice_compact.sdc``. That set misses the rule of one rebudget. It was rebudgeted twice: a first change moved the -min delay of ``rc_sum`` alone and was laid out, and it was replaced after that layout left the top's hold margin of ``seg_step`` at -2 ps in ``u_slice1``. The second, which stands, keeps the released shares and moves the -min delay of every group that lay within 15 ps of an end of its hold window to the middle of that window (``constraints/budget_compact_before.rst`` and ``budget_compact_after.rst``). After it the top's side of ``seg_step`` still fell 2 ps short in ``u_slice0`` and ``u_slice2``, and the top's ECO stage gives each of the twelve ``seg_step`` nets one buffer after the slice pin, which brings every margin to zero or above. The set has not changed since the second rebudget. Spare cells are placed as in releases 1.2 and 1.3: 2% of the slice's cells by the context store, the coder and the packer, and 2.5% of the top's in the band and the channels, each level's on its routed layout ahead of its ECO rounds.
 
 Release 2.1 running length sum
 ------------------------------

@@ -110,7 +110,7 @@ Release 2.0 lays release 1.3's RTL out again at both levels in an outline of 16%
 with the settings of ``flow/compact.mk``: the slice is 66.96 x 134.19 um (8,985 um2) and the block 148.24 x 310.70
 um (46,058 um2). Its function, clocks, ports, registers and scan chains are release 1.3's, and ``ID`` reads
 0x43535803. Its plan is the specification's Compact derivative section, with the review in the design review record,
-and ``runs/compact.rst`` records the floorplan trials, the timing closure, the one rebudget of the derivative's own
+and ``runs/compact.rst`` records the floorplan trials, the timing closure, the two rebudgets of the derivative's own
 partition constraints (``constraints/slice_compact.sdc``) and the rebuilt reset bypasses. Release 1.3 stays
 buildable and unchanged beside it: ``make signoff-compact`` holds release 1.3's final DEFs to their released hashes.
 Integration takes every view of both levels anew from ``build/compact/handoff`` (``doc/integration.rst``, Release

@@ -7,7 +7,8 @@ export SLICE_WIDTH = 66.96
 export SLICE_HEIGHT = 134.19
 
 # Partition constraints
-# The derivative's own set, rebudgeted once from its flat timing. The released set stays as it is.
+# The derivative's own set, from its flat timing. It was rebudgeted twice, the first change replaced after its
+# layout, and the top's seg_step pads below cover what the second left short. The released set stays as it is.
 SLICE_SDC = $(PROJECT_DIR)/constraints/slice_compact.sdc
 HANDOFF_BUDGET_BEFORE = $(PROJECT_DIR)/constraints/budget_compact_before.rst
 HANDOFF_BUDGET_AFTER = $(PROJECT_DIR)/constraints/budget_compact_after.rst

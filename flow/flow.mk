@@ -332,7 +332,7 @@ HANDOFF_NOTE_SDC = Each SDC holds one mode at one corner with every value resolv
   mean clock arrival (the -reference_pin), and that register can differ between corners, so every mode has a file \
   for each corner. The files are in ps and fF, so read the cells' Liberty files before the SRAM's, which is in ns.
 HANDOFF_NOTE_SLICE_SDC = The slice's SDCs are resolved on the slice alone with its own SPEF. slice.sdc is the \
-  partition constraint set as the project keeps it, beside its budget tables before and after the one rebudget. \
+  partition constraint set as the project keeps it, beside its budget tables before and after the rebudget that stands. \
   It selects its mode by the variable SDC_MODE and sources the sign-off command's port-budget procedures, so it \
   reads only where those are installed.
 HANDOFF_NOTE_CSITX_SDC = The top's SDCs are resolved on the assembled block, with both netlists linked and each \

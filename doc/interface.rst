@@ -240,7 +240,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses 
      - COMMIT
      - read, write
      - 0x0
-     - write 1 to bit 0 to commit the shadow set; bit 0 reads 1 while a commit is pending
+     - write 1 to bit 0 to commit the shadow set. Bit 0 reads 1 until the register side sees that the core has taken the set, up to four ``clk_reg`` cycles after the take, and a ``COMMIT`` written while it reads 1 is ignored
    * - 0x07
      - STATUS
      - read, write 1 to clear
@@ -272,7 +272,7 @@ Where requests meet
    * - ``COMMIT`` written while a commit is pending
      - ignored; the pending set is taken as it was
    * - commit close to a frame start
-     - the core takes the whole set either at that frame start or at the next one; the order is free, and no frame uses parts of two sets
+     - the core takes the whole set at that frame start or at the next one, and no frame uses parts of two sets. The take is at the ``clk_core`` edge after the one that samples the frame-start beat on the pixel inputs. A ``COMMIT`` acknowledged at least one ``clk_reg`` and three ``clk_core`` cycles (13.3 ns at the nominal clocks) before the edge that samples the beat is taken at that frame start, and closer to it the order is free. A ``COMMIT`` acknowledged within three ``clk_reg`` and four ``clk_core`` cycles after ``COMMIT`` reads 0 again waits for the previous handshake to end, which adds up to two ``clk_reg`` and four ``clk_core`` cycles to that lead
    * - read of ``FRAMES`` or ``DROPPED`` in the cycle the count changes
      - returns the old or the new value; the order is free
    * - write 1 to a ``STATUS`` bit in the cycle its event arrives
@@ -312,4 +312,4 @@ Where requests meet
    * - ``ppi_ready_hs`` in the first cycle after ``rst_ppi_n`` is released
      - ignored while ``ppi_request_hs`` is low
 
-Status events and counters cross into the register domain through synchronizers, so a read sees an event a few ``clk_reg`` cycles after it happened. Only ``rst_reg_n`` clears an event on its way, and an event within three ``clk_reg`` cycles and three cycles of its own clock after ``rst_reg_n`` is released (under 45 ns at the nominal clocks) can be lost with it. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while ``rst_core_n`` and ``rst_ppi_n`` are low too, so that the crossings and the core's set start cleared.
+Status events and counters cross into the register domain through synchronizers, so a read sees an event at most nine ``clk_reg`` cycles and five cycles of its own clock after it happened (under 108 ns at the nominal clocks), since an event that just misses a transfer waits for that transfer's acknowledge. Only ``rst_reg_n`` clears an event on its way, and an event within three ``clk_reg`` cycles and three cycles of its own clock after ``rst_reg_n`` is released (under 45 ns at the nominal clocks) can be lost with it. At power-up, start all three clocks and hold ``rst_reg_n`` low for at least three ``clk_core`` and three ``clk_ppi`` cycles while ``rst_core_n`` and ``rst_ppi_n`` are low too, so that the crossings and the core's set start cleared.

@@ -106,6 +106,8 @@ The gradients g1 = d - b, g2 = b - c and g3 = c - a select one of ``CONTEXTS`` c
    * - 128
      - 16 Q8(g1) + 4 Q4(g2) + Q4(g3)
 
+The block is built with ``CONTEXTS`` = 128.
+
 A context entry holds the accumulated magnitude A (16 bits) and the count N (7 bits). Every entry is set to A = 16, N = 1 at each frame start. The Golomb-Rice parameter k of a pixel is taken from the entry as it stands before the pixel's own update: k is the smallest value from 0 to 11 with N x 2^k >= A, and 11 when there is none.
 
 Quantization and reconstruction
@@ -154,13 +156,15 @@ When the last word of a segment has been written, the slice pushes a line report
      - y
    * - frame
      - 2
-     - frame count modulo 4, the same in all slices
+     - frame count modulo 4, 1 for the first frame after a reset, the same in all slices
    * - frame end
      - 1
      - the line is the last of its frame
    * - step
      - 3
      - t in force for pixel x = 0 of the line
+
+``seg_report_pop`` is never high in two consecutive cycles, since the next report is shown from the second edge after a pop.
 
 Truncation and dropped lines
 ----------------------------
@@ -191,6 +195,8 @@ The rate controller in the spine keeps, for each slice, the step exponent t and 
 A change made at pixel n applies from pixel n + 10 of the same frame, so the next change can come no earlier than hold-off + 1 pixels after it. A change whose pixel lies beyond the end of the frame is dropped. The hold-off is at least 16, so at most one change is pending in a slice.
 
 The offset of 10 follows from the loop. Pixel n's length is formed in S4, two stages after its S2. Pixel n + 10 enters S2 at the earliest ten cycles after pixel n did, that is eight cycles after pixel n's S4. The sum leaves the slice through its output register, crosses to the spine's input register, the controller's decision register and the spine's output register, and enters the slice's input register. The loop takes six cycles and must take at most eight, which an assertion checks. Because the update carries the pixel index from which it applies (``rc_apply``), gaps in ``pix_valid`` never move it.
+
+``rc_tag`` carries n mod 4096 of the pixel whose sum is on ``rc_sum``, and ``rc_apply`` the n mod 4096 from which ``rc_step`` applies. The frame's t_min comes with ``rc_apply`` = 0 in the cycle in which the frame-start beat is on the slice's pixel inputs, or in the next.
 
 A decoder repeats every decision, because it sees the same code lengths and the descriptor carries the settings in force. The FIFO level plays no part in the step, because it depends on PHY stalls that a decoder cannot see. Truncation alone protects the FIFO.
 
@@ -437,6 +443,8 @@ When the first stage of ``u_restart.u_core_reset_sync`` settles late, everything
 
 The slice reset registers, the restart's request and ``link_run`` also take ``u_restart.core_reset_registered``, a copy of ``core_rst_n`` one ``clk_core`` cycle late. A core reset that spans no ``clk_core`` edge is released at E2, one edge before ``hold`` is set, and that copy keeps the slices and the request in reset at E3. The slice reset registers take ``core_reset_seen`` as well, which covers E4 when the synchronizer settles late and ``hold`` is set one edge later.
 
+A slice's ``rst_core_n`` stays low for at least two ``clk_core`` edges, and ``rc_valid``, ``seg_data_valid`` and ``seg_report_valid`` are cleared from the second.
+
 .. list-table:: PPI reset (``rst_ppi_n``, clock ``clk_ppi``)
    :header-rows: 1
    :widths: 16 84
@@ -534,7 +542,7 @@ A reset of the register domain alone returns the registers to their defaults, co
 Configuration
 -------------
 
-Software writes the shadow registers (``CONTROL`` bits other than ``enable``, ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER``) and then writes ``COMMIT``. The register block copies the shadow set into a holding register and requests the core to take it. The core takes the whole set at the next accepted frame start, and the settings that the PPI side needs (virtual channel, burst mode and delimiter) travel with that frame's Frame Start through the packet FIFO. Every frame therefore uses one consistent set. ``COMMIT`` reads 1 until the core has taken the set, and a commit written while one is pending is ignored.
+Software writes the shadow registers (``CONTROL`` bits other than ``enable``, ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER``) and then writes ``COMMIT``. The register block copies the shadow set into a holding register and requests the core to take it. The core takes the whole set at the next accepted frame start, and the settings that the PPI side needs (virtual channel, burst mode and delimiter) travel with that frame's Frame Start through the packet FIFO. Every frame therefore uses one consistent set. ``COMMIT`` reads 1 until the register side sees that the core has taken the set, up to four ``clk_reg`` cycles after the take, and a ``COMMIT`` written while it reads 1 is ignored.
 
 The core keeps its set through a core reset, since the set's flops have no reset, and a commit pending at the reset is taken at the first accepted frame start after it. The core side of the handshake sees the core reset through a synchronizer and takes no set while it shows the reset. An acknowledge that is high when the reset comes stays high until the reset ends, so a ``COMMIT`` written during the reset copies the shadow registers only after it. No frame uses a set that was not committed whole, so the handshake is left as it is, and the interface specification tells software how to avoid the effect. Only a core reset that meets a register reset, seen in the core domain through a synchronizer, clears the set. The register block then commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The register block also resends its set whenever the core shows none. ``enable`` takes effect through a synchronizer without a commit.
 

@@ -42,9 +42,9 @@ bench-1-3: release13-sources
 
 # Continuous integration
 # Every stage runs in a build folder of its own, even after a failure, and the closing line counts them. The bench's
-# twelve runs, the four-state run and scan shift run on release 2.2's sources, and the twelve runs on release 1.3's
+# twelve runs, the four-state run and scan shift run on release 2.3's sources, and the twelve runs on release 1.3's
 # at the top. Coverage and mutants of both releases take another ten minutes, which would take CI past 20, and run in
-# make signoff and make signoff-2-2 with the sign-off of each level (make function-csitx-1-3 and function-csitx-2-2
+# make signoff and make signoff-2-3 with the sign-off of each level (make function-csitx-1-3 and function-csitx-2-3
 # run them alone). The frozen sources are release 1.0's (make function-slice and function-csitx run them). The compact
 # derivative's slice is placed and its floorplan checked as well, the GDS date script runs on its cases, and release
 # 2.1's running length sum is compared with release 2.0's.
@@ -52,7 +52,7 @@ CI_WORK = $(CI_DIR)/work
 CI_STAGES = model-test bench-1-3 reset-crossings-box synth-slice floorplan-slice place-slice check-placed-slice \
   test-check-placed equiv-slice early-slice synth-csitx-box early-csitx check-floorplan-slice test-check-floorplan \
   compact-place-slice compact-check-floorplan-slice test-gds-dates ratesum-compare ratesum-compare-planted \
-  ratesum-compare-mutant bench-2-2 release22-ci-scan-shift release22-ci-four-state test-metastability-fit test-mtbf-table
+  ratesum-compare-mutant bench-2-3 release23-ci-scan-shift release23-ci-four-state test-metastability-fit test-mtbf-table
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; begin=$$(date +%s); summary=""; \
@@ -1391,6 +1391,13 @@ function-slice-2-2: release22-sources
 function-csitx-2-2: release22-sources
 	$(SIGNOFF) run signoff/csitx_2_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-2-2-function
 
+.PHONY: function-slice-2-3 function-csitx-2-3
+function-slice-2-3: release23-sources
+	$(SIGNOFF) run signoff/slice_2_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/slice-2-3-function
+
+function-csitx-2-3: release23-sources
+	$(SIGNOFF) run signoff/csitx_2_3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/csitx-2-3-function
+
 # Release 2.2 layouts
 # Both levels are release 2.1's routed layouts, used in place from release 2.1's build. Their final DEFs must equal
 # release 2.1's released ones by content.
@@ -1460,7 +1467,7 @@ RELEASE22_STEPS = check-release22-layouts release22-equiv-slice release22-equiv-
   release22-flat-timing-handoff release22-budget-check release22-scan-shift-slice release22-scan-shift-csitx \
   release22-four-state release22-check-targets reset-crossings-22 bench22-csitx-2-1 bench22-csitx-1-3 \
   bench-mutant-2-1 ratesum-proof ratesum-proof-planted ratesum-compare ratesum-compare-planted ratesum-compare-mutant \
-  reset-pulse-paths mtbf-table test-mtbf-table test-sync-inventory test-metastability-fit check-release13-defs \
+  reset-pulse-paths release22-mtbf-table test-mtbf-table test-sync-inventory test-metastability-fit check-release13-defs \
   check-release20-defs check-release21-defs
 RELEASE22_TARGET_ARGS = TARGET_SLICE_LIMITS=$(PROJECT_DIR)/signoff/slice_2_2.limits.toml \
   TARGET_TOP_LIMITS=$(PROJECT_DIR)/signoff/csitx_2_2.limits.toml TARGET_ARGS="--utilization $(RELEASE21_UTILIZATION)"
@@ -1824,3 +1831,344 @@ flop-characterize:
 # A model sweep must pass with its own tau, and each broken sweep must fail for its own reason.
 test-metastability-fit:
 	$(PYTHON) $(PROJECT_DIR)/tests/cases/metastability_fit/run_cases.py --folder $(BUILD_DIR)/metastability_fit_cases
+
+# Release 2.3 sources
+# Release 2.3 repairs two faults of the spine, the commit crossing's copy after a register reset and the dropped-line
+# status of frames that the merge closes or retires once quiet, by a sixth patch on a copy of release 2.2's sources.
+# The bench's new cases are a patch of their own that only adds lines. designs/slice_2_3.json and
+# designs/csitx_2_3.json list the files of the copy.
+RELEASE23_PATCH = $(PROJECT_DIR)/eco/release_2_3.patch
+RELEASE23_BENCH_PATCH = $(PROJECT_DIR)/eco/release_2_3_bench.patch
+RELEASE23_SRC = $(PROJECT_DIR)/build/release_2_3/src
+RELEASE23_STAMP = $(PROJECT_DIR)/build/release_2_3/stamps/sources
+RELEASE23_FILES = $(call design_files,csitx_2_3)
+RELEASE23_SLICE_FILES = $(call design_files,slice_2_3)
+$(RELEASE23_STAMP): $(RELEASE23_PATCH) $(RELEASE23_BENCH_PATCH) $(RELEASE22_STAMP) FORCE
+	$(call write_stamp)
+
+$(RELEASE23_SRC)/applied: $(RELEASE23_STAMP) $(RELEASE22_SRC)/applied
+	rm -rf $(RELEASE23_SRC)
+	mkdir -p $(RELEASE23_SRC)
+	cp -r $(RELEASE22_SRC)/rtl $(RELEASE22_SRC)/tb $(RELEASE23_SRC)/
+	@if grep "^+++ b/" $(RELEASE23_PATCH) | grep -v -x -e "+++ b/rtl/spine_config_cdc.sv" -e "+++ b/rtl/spine_merge.sv"; then \
+	  echo "release 2.3: FAIL, the RTL patch touches more than the commit crossing and the merge"; exit 1; fi
+	@if grep "^+++ b/" $(RELEASE23_BENCH_PATCH) | grep -v "^+++ b/tb/"; then \
+	  echo "release 2.3: FAIL, the bench patch touches more than the bench"; exit 1; fi
+	@if grep -n -E "^-([^-]|-[^-]|$$)" $(RELEASE23_BENCH_PATCH); then \
+	  echo "release 2.3: FAIL, the bench patch removes or changes lines of the bench"; exit 1; fi
+	patch -p1 -s -d $(RELEASE23_SRC) < $(RELEASE23_PATCH)
+	patch -p1 -s -d $(RELEASE23_SRC) < $(RELEASE23_BENCH_PATCH)
+	touch $@
+
+$(sort $(RELEASE23_FILES) $(RELEASE23_SLICE_FILES)): $(RELEASE23_SRC)/applied ;
+
+.PHONY: release23-sources bench-2-3
+release23-sources: $(RELEASE23_SRC)/applied
+
+bench-2-3: release23-sources
+	$(SIGNOFF) run signoff/csitx_2_3.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/csitx-2-3-bench
+
+# Synthesis of release 2.3's top
+# The top with release 2.1's slice as a block, as the reference of the ECO and of its equivalence check.
+RELEASE23_DIR = $(BUILD_DIR)/release_2_3
+$(eval $(call synthesis_rules,release_2_3/csitx,csitx,$(RELEASE23_FILES),$(CSITX_SDC),csitx_slice,$(RELEASE21_VIEWS)/csitx_slice_slow.lib))
+
+# Release 2.3 netlist patch
+# The committed patch must be the one that the generator writes from the release's synthesis against release 2.1's
+# routed top, so a stale patch fails.
+RELEASE23_NETLIST_PATCH = $(PROJECT_DIR)/eco/release_2_3_netlist.tcl
+RELEASE23_CONES = $(PROJECT_DIR)/eco/release_2_3.cones
+RELEASE23_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(RELEASE21_VIEWS)/csitx_slice.lef
+release23_patch = python3 $(PROJECT_DIR)/scripts/eco_cones.py --netlist $(RELEASE23_DIR)/csitx/synth.v \
+  --base $(RELEASE21_TOP_ECO)/7_eco.v --top csitx --lef $(RELEASE23_LEFS) --cones $(RELEASE23_CONES) --prefix eco23_ \
+  --output $(1)
+.PHONY: release23-patch check-release23-patch
+release23-patch: $(RELEASE23_DIR)/csitx/synth.v release21-top
+	$(call release23_patch,$(RELEASE23_NETLIST_PATCH))
+
+check-release23-patch: $(RELEASE23_DIR)/csitx/synth.v release21-top
+	@mkdir -p $(RELEASE23_DIR)
+	$(call release23_patch,$(RELEASE23_DIR)/netlist_patch.tcl)
+	@cmp -s $(RELEASE23_DIR)/netlist_patch.tcl $(RELEASE23_NETLIST_PATCH) || \
+	  { echo "release 2.3 patch: FAIL, eco/release_2_3_netlist.tcl differs from the one generated now (make release23-patch)"; exit 1; }
+	@echo "release 2.3 patch: eco/release_2_3_netlist.tcl matches the release's synthesis"
+
+# Release 2.3 ECO on release 2.1's routed top
+# The patch stage adds the new cones, sweeps the dead ones, places, routes and fills, and the ECO rounds repair
+# timing and hold. The top keeps its spare cells and the seg_step pads of release 2.0, so neither is placed again.
+# The flow reads release 2.1's build for the slice's views and GDS and for the top's constraints.
+RELEASE23_ECO = $(RELEASE23_DIR)/csitx/eco
+RELEASE23_ORFS = cd $(RELEASE23_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/csitx/config.mk WORK_HOME=$(RELEASE23_DIR)/work FLOW_VARIANT=base \
+  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(RELEASE21_DIR) DERIVATIVE=compact SLICE_VIEWS=$(RELEASE21_VIEWS) \
+  FLOW_SDC=$(RELEASE21_DIR)/csitx/layout.sdc OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+$(RELEASE23_DIR)/stamps/patch: $(RELEASE21_TOP_ECO)/7_eco.odb $(RELEASE23_NETLIST_PATCH) \
+  $(PROJECT_DIR)/flow/scripts/eco_patch.tcl FORCE
+	$(call write_stamp)
+
+$(RELEASE23_ECO)/7_patch.odb: $(RELEASE23_DIR)/stamps/patch
+	@$(MAKE) --no-print-directory check-release23-patch
+	@mkdir -p $(RELEASE23_ECO)
+	@echo "patch: release 2.3 top, log in $(RELEASE23_ECO)/7_patch.log"
+	@$(RELEASE23_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=7_patch \
+	  LOG_DIR=$(RELEASE23_ECO) REPORTS_DIR=$(RELEASE23_ECO) OBJECTS_DIR=$(RELEASE23_ECO)/objects ECO_DIR=$(RELEASE23_ECO) \
+	  PATCH_BASE_DB=$(RELEASE21_TOP_ECO)/7_eco.odb PATCH_FILE=$(RELEASE23_NETLIST_PATCH) > /dev/null \
+	  || { tail -30 $(RELEASE23_ECO)/7_patch.log; exit 1; }
+	@grep -E "^patch: ([0-9]|.*routing violations|.*nets to route|stitch)" $(RELEASE23_ECO)/7_patch.log
+
+$(RELEASE23_ECO)/7_patch.spef: $(RELEASE23_ECO)/7_patch.odb ;
+
+$(RELEASE23_DIR)/stamps/eco: $(RELEASE23_ECO)/7_patch.odb $(RELEASE23_ECO)/7_patch.spef $(PROJECT_DIR)/flow/scripts/eco.tcl FORCE
+	$(call write_stamp,$(ECO_ROUNDS))
+
+$(RELEASE23_ECO)/7_eco.odb: $(RELEASE23_DIR)/stamps/eco
+	@echo "eco: release 2.3 top, log in $(RELEASE23_ECO)/7_eco.log"
+	@$(RELEASE23_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  LOG_DIR=$(RELEASE23_ECO) REPORTS_DIR=$(RELEASE23_ECO) OBJECTS_DIR=$(RELEASE23_ECO)/objects ECO_DIR=$(RELEASE23_ECO) \
+	  ECO_DB=$(RELEASE23_ECO)/7_patch.odb ECO_SPEF=$(RELEASE23_ECO)/7_patch.spef ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null \
+	  || { tail -30 $(RELEASE23_ECO)/7_eco.log; exit 1; }
+	@grep "^eco:" $(RELEASE23_ECO)/7_eco.log
+
+$(RELEASE23_ECO)/7_eco.v $(RELEASE23_ECO)/7_eco.def $(RELEASE23_ECO)/7_eco.spef: $(RELEASE23_ECO)/7_eco.odb ;
+
+$(RELEASE23_ECO)/7_eco.gds: $(RELEASE23_ECO)/7_eco.odb $(RELEASE21_SLICE_ECO)/7_eco.gds
+	rm -rf $(RELEASE23_ECO)/gds
+	mkdir -p $(RELEASE23_ECO)/gds
+	cp $(RELEASE23_ECO)/7_eco.def $(RELEASE23_ECO)/gds/6_final.def
+	$(RELEASE23_ORFS) RESULTS_DIR=$(RELEASE23_ECO)/gds OBJECTS_DIR=$(RELEASE23_ECO)/gds LOG_DIR=$(RELEASE23_ECO)/gds \
+	  ADDITIONAL_GDS="$(RELEASE21_SLICE_ECO)/7_eco.gds" do-klayout_tech do-klayout do-gds-merged > $(RELEASE23_ECO)/merge.log 2>&1 \
+	  || { tail -20 $(RELEASE23_ECO)/merge.log; exit 1; }
+	cp $(RELEASE23_ECO)/gds/6_1_merged.gds $@
+	python3 $(PROJECT_DIR)/scripts/gds_dates.py $@
+
+$(RELEASE23_ECO)/csitx.lef: $(RELEASE23_ECO)/7_eco.odb $(PROJECT_DIR)/flow/scripts/write_lef.tcl
+	LEF_SOURCE=$< LEF_TARGET=$@ $(PNR_CMD) $(PROJECT_DIR)/flow/scripts/write_lef.tcl > $(RELEASE23_ECO)/write_lef.log 2>&1
+
+# Release 2.3 views of the top, one corner a session
+RELEASE23_VIEWS = $(RELEASE23_DIR)/csitx/views
+$(RELEASE23_VIEWS)/csitx_slow.lib: $(RELEASE23_ECO)/7_eco.odb $(RELEASE23_ECO)/7_eco.spef $(PROJECT_DIR)/flow/scripts/views.tcl
+	rm -rf $(RELEASE23_VIEWS)
+	mkdir -p $(RELEASE23_VIEWS)
+	cp $(RELEASE23_ECO)/7_eco.odb $(RELEASE23_ECO)/7_eco.spef $(RELEASE23_VIEWS)/
+	for corner in fast typ slow; do \
+	  $(RELEASE23_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    RESULTS_DIR=$(RELEASE23_VIEWS) LOG_DIR=$(RELEASE23_VIEWS) CORNERS=$$corner VIEW_STAGE=7_eco > /dev/null || exit 1; \
+	done
+
+# The top's abstract must stay release 2.1's, so the block drops into the chip as before.
+.PHONY: release23-top check-release23-lef
+release23-top: $(RELEASE23_ECO)/7_eco.gds $(RELEASE23_ECO)/csitx.lef $(RELEASE23_VIEWS)/csitx_slow.lib
+
+check-release23-lef: release23-top
+	@cmp $(RELEASE21_TOP_ECO)/csitx.lef $(RELEASE23_ECO)/csitx.lef || \
+	  { echo "release 2.3 top: FAIL, the top's LEF differs from release 2.1's"; exit 1; }
+	@echo "release 2.3 top: the top's LEF equals release 2.1's (size, pins and obstructions)"
+
+# Equivalence of release 2.3's layouts with its RTL
+# The slice is release 2.1's layout against release 2.3's slice RTL, which is release 2.1's, and the top the ECO's
+# netlist against the spine's RTL with the slice at its pins. The top runs without synthesis's stages as hints: the
+# ECO's netlist keeps the base's register names, and with the stages of release 2.3's synthesis the search ended
+# with no answer.
+RELEASE23_SPINE_FILES = $(filter-out %/sram_256x64.sv %/csitx_slice.sv $(addprefix %/,$(notdir $(wildcard $(PROJECT_DIR)/rtl/slice_*.sv))),$(RELEASE23_FILES))
+.PHONY: release23-equiv-slice release23-equiv-top
+release23-equiv-slice: release23-sources release21-slice
+	$(call equiv_check,$(RELEASE23_DIR)/equiv_slice,csitx_slice,$(RELEASE21_SLICE_ECO)/7_eco.v,$(RELEASE21_DIR)/slice/stages,clk_core,scan_en=0,scan_out,$(CHECK_LIBS),$(RELEASE23_SLICE_FILES))
+
+release23-equiv-top: release23-top
+	$(call equiv_check,$(RELEASE23_DIR)/equiv_top,csitx,$(RELEASE23_ECO)/7_eco.v,none,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(RELEASE21_VIEWS)/csitx_slice_slow.lib,$(RELEASE23_SPINE_FILES))
+
+# The ECO's netlist must differ from release 2.2's RTL, which the same check without hints must find.
+.PHONY: release23-equiv-top-old
+release23-equiv-top-old: release23-top release22-sources
+	@if $(call equiv_check,$(RELEASE23_DIR)/equiv_top_old,csitx,$(RELEASE23_ECO)/7_eco.v,none,clk_core clk_ppi clk_reg,scan_en=0,scan_out,$(CHECK_LIBS) $(RELEASE21_VIEWS)/csitx_slice_slow.lib,$(RELEASE22_SPINE_FILES)) \
+	  > $(RELEASE23_DIR)/equiv_top_old.log 2>&1; then \
+	  echo "release 2.3 equivalence: FAIL, the ECO's netlist passed against release 2.2's RTL"; exit 1; fi
+	@grep -E "Verdict|equivalence: FAILED" $(RELEASE23_DIR)/equiv_top_old.log | cut -c1-240
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(RELEASE23_DIR)/equiv_top_old.log || \
+	  { echo "release 2.3 equivalence: FAIL, the check against release 2.2's RTL ended without a difference"; exit 1; }
+	@echo "release 2.3 equivalence: the ECO's netlist differs from release 2.2's RTL, as it must"
+
+# Changes of the release 2.3 ECO
+# Every cell and net that differs from release 2.1's routed top must be listed by the patch or the repair rounds.
+.PHONY: release23-report
+release23-report: release23-top
+	python3 $(PROJECT_DIR)/scripts/eco_report.py --base $(RELEASE21_TOP_ECO)/7_eco.def --eco $(RELEASE23_ECO)/7_eco.def \
+	  --changes $(RELEASE23_ECO)/7_patch_changes.txt $(RELEASE23_ECO)/7_eco_changes.txt --report $(RELEASE23_DIR)/changes.txt
+
+# Release 2.3 sign-off
+# The slice is release 2.1's, signed off again with release 2.3's bench, and the top is the ECO's. The project's own
+# checks read the same layouts: the netlist patch against the release's synthesis, the ECO's change list and the
+# top's abstract, the equivalence of both final netlists with release 2.3's RTL and of the top's with release 2.2's
+# RTL, which must fail, flat timing with every clock's insertion, the hand-off and flat timing on it, the budget table
+# of the unchanged partition constraints, scan shift at both levels, the four-state run, the targets, the
+# reset-domain crossings, the power breakdown, release 2.3's bench on release 2.2's sources, where exactly the new
+# cases must fail, the flat timing check on too low an insertion limit, the synchronizers' MTBF table and the reset
+# pins' pulse narrowing on the new top, and releases 1.3's, 2.0's and 2.1's DEFs against their hashes.
+# SIGNOFF_ARGS passes --record or --release to both sign-off runs.
+RELEASE23_FLAT = FLAT_TOP_NETLIST=$(RELEASE23_ECO)/7_eco.v FLAT_TOP_SPEF=$(RELEASE23_ECO)/7_eco.spef
+RELEASE23_HANDOFF = HANDOFF_DIR=$(RELEASE23_DIR)/handoff HANDOFF_TOP_ECO=$(RELEASE23_ECO) HANDOFF_TOP_VIEWS=$(RELEASE23_VIEWS)
+RELEASE23_STEPS = check-release23-patch check-release23-lef release23-report release23-equiv-slice \
+  release23-equiv-top release23-equiv-top-old release23-signoff-slice release23-signoff-csitx release23-power \
+  release23-flat-timing release23-handoff release23-flat-timing-handoff release23-budget-check \
+  release23-scan-shift-slice release23-scan-shift-csitx release23-four-state release23-check-targets \
+  reset-crossings-23 bench23-csitx-2-2 test-flat-insertion release23-mtbf-table release23-reset-pulse-paths \
+  check-release13-defs check-release20-defs check-release21-defs
+.PHONY: signoff-2-3 release23-signoff-slice release23-signoff-csitx release23-power release23-flat-timing \
+  release23-handoff release23-flat-timing-handoff release23-budget-check release23-scan-shift-slice \
+  release23-scan-shift-csitx release23-four-state release23-check-targets reset-crossings-23
+signoff-2-3: release23-top
+	@passed=0; failed=0; \
+	for step in $(RELEASE23_STEPS); do \
+	  echo "release 2.3 signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	    echo "release 2.3 signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+release23-signoff-slice: release23-sources release21-slice
+	$(SIGNOFF) run signoff/slice_2_3.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE23_DIR)/signoff_slice
+
+release23-signoff-csitx: release23-top
+	$(SIGNOFF) run signoff/csitx_2_3.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE23_DIR)/signoff_csitx
+
+# Power of release 2.3 by unit and kind
+release23-power:
+	$(POWER_BREAKDOWN) --run $(RELEASE23_DIR)/signoff_slice --title "Slice, release 2.3" \
+	  --output $(RELEASE23_DIR)/power_slice.rst
+	$(POWER_BREAKDOWN) --run $(RELEASE23_DIR)/signoff_csitx --block csitx_slice=$(RELEASE23_DIR)/signoff_slice/report.json \
+	  --title "Top, release 2.3" --output $(RELEASE23_DIR)/power_csitx.rst
+
+# Flat timing, hand-off, budget table and scan shift on release 2.1's slice and the ECO's top
+release23-flat-timing: release23-top
+	$(RELEASE21_MAKE) flat-timing $(RELEASE23_FLAT) FLAT_DIR=$(RELEASE23_DIR)/flat
+
+release23-handoff: release23-top
+	$(RELEASE21_MAKE) handoff $(RELEASE23_FLAT) $(RELEASE23_HANDOFF)
+
+release23-flat-timing-handoff:
+	$(RELEASE21_MAKE) flat-timing-handoff $(RELEASE23_FLAT) $(RELEASE23_HANDOFF) FLAT_DIR=$(RELEASE23_DIR)/flat
+
+release23-budget-check: release23-top
+	$(RELEASE21_MAKE) budget-table $(RELEASE23_FLAT) BUDGET_STAGE=after BUDGET_RUN=release-2-3 \
+	  BUDGET_DIR=$(RELEASE23_DIR)/budget BUDGET_TABLE=$(RELEASE23_DIR)/budget_2_3.rst
+
+release23-scan-shift-slice: release21-slice
+	$(SCAN_SHIFT) --level slice --netlist $(RELEASE21_SLICE_ECO)/7_eco.v --folder $(RELEASE23_DIR)/verif/scan_slice
+
+release23-scan-shift-csitx: release23-top
+	$(SCAN_SHIFT) --level csitx --netlist $(RELEASE23_ECO)/7_eco.v $(RELEASE21_SLICE_ECO)/7_eco.v \
+	  --folder $(RELEASE23_DIR)/verif/scan_csitx
+
+release23-four-state: release23-top
+	$(FOUR_STATE) --design csitx_2_3 --bench $(RELEASE23_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(RELEASE21_SLICE_ECO)/7_eco.v --csitx-netlist $(RELEASE23_ECO)/7_eco.v \
+	  --folder $(RELEASE23_DIR)/verif/four_state
+
+release23-check-targets: release23-top
+	python3 $(PROJECT_DIR)/scripts/check_targets.py --slice-def $(RELEASE21_SLICE_ECO)/7_eco.def \
+	  --slice-netlist $(RELEASE21_SLICE_ECO)/7_eco.v --top-def $(RELEASE23_ECO)/7_eco.def \
+	  --top-netlist $(RELEASE23_ECO)/7_eco.v \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS) $(RELEASE21_VIEWS)/csitx_slice.lef \
+	  --slice-limits $(PROJECT_DIR)/signoff/slice_2_3.limits.toml --top-limits $(PROJECT_DIR)/signoff/csitx_2_3.limits.toml \
+	  --utilization $(RELEASE21_UTILIZATION)
+
+# Reset-domain crossings of release 2.3's synthesized top and of the ECO's netlist
+reset-crossings-23: release23-top
+	@mkdir -p $(RELEASE23_DIR)/reset_crossings
+	$(RESET_CROSSINGS) --lib $(RELEASE21_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE23_DIR)/csitx/synth.v \
+	  > $(RELEASE23_DIR)/reset_crossings/synth.log 2>&1 || { tail -30 $(RELEASE23_DIR)/reset_crossings/synth.log; exit 1; }
+	@tail -1 $(RELEASE23_DIR)/reset_crossings/synth.log
+	$(RESET_CROSSINGS) --lib $(RELEASE21_VIEWS)/csitx_slice_slow.lib --netlist $(RELEASE23_ECO)/7_eco.v \
+	  > $(RELEASE23_DIR)/reset_crossings/layout.log 2>&1 || { tail -30 $(RELEASE23_DIR)/reset_crossings/layout.log; exit 1; }
+	@tail -1 $(RELEASE23_DIR)/reset_crossings/layout.log
+
+# Flat timing on too low an insertion limit
+# With a limit of 1 ps, the insertion of each of the three clocks must fail on its own line.
+INSERTION_CASES = $(RELEASE23_DIR)/flat_insertion
+.PHONY: test-flat-insertion
+test-flat-insertion: release23-top
+	@mkdir -p $(INSERTION_CASES)
+	@if $(MAKE) --no-print-directory release23-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_INSERTION_PS=1 \
+	  FLAT_DIR=$(INSERTION_CASES) > $(INSERTION_CASES)/flat_timing.log 2>&1; \
+	then echo "flat insertion: FAIL, a limit of 1 ps passed flat timing"; exit 1; fi
+	@grep "insertion to every flop" $(INSERTION_CASES)/flat_timing.log
+	@for clock in clk_core clk_ppi clk_reg; do \
+	  grep -q "^flat timing: FAIL insertion to every flop and SRAM, $$clock " $(INSERTION_CASES)/flat_timing.log || \
+	    { echo "flat insertion: FAIL, $$clock's insertion was not judged"; exit 1; }; done
+	@echo "flat insertion: each clock's insertion fails a limit of 1 ps"
+
+# Synchronizer MTBF and reset pulse narrowing on release 2.3's top
+# Release 2.3's table is the one in the integration notes. Release 2.2's is written into its build folder.
+.PHONY: release22-mtbf-table release23-mtbf-table release23-reset-pulse-paths
+release22-mtbf-table:
+	$(MAKE) --no-print-directory mtbf-table MTBF_TABLE=$(RELEASE22_DIR)/synchronizer_mtbf.rst
+
+release23-mtbf-table: release23-top
+	$(MAKE) --no-print-directory mtbf-table SYNC_TOP_ECO=$(RELEASE23_ECO) SYNC_RTL=$(RELEASE23_SRC)/rtl \
+	  MTBF_DIR=$(RELEASE23_DIR)/mtbf
+
+release23-reset-pulse-paths: release23-top
+	$(MAKE) --no-print-directory reset-pulse-paths SYNC_TOP_ECO=$(RELEASE23_ECO) MTBF_DIR=$(RELEASE23_DIR)/mtbf
+
+# Release 2.3's bench on release 2.2's RTL
+# The bench of release 2.3 runs on a copy that holds release 2.2's RTL, and exactly the two runs that carry the new
+# cases must fail there, the others pass.
+BENCH23_DIR = $(BUILD_DIR)/bench23
+BENCH23_REL = $(patsubst $(PROJECT_DIR)/%,%,$(BENCH23_DIR))
+.PHONY: bench23-csitx-2-2
+bench23-csitx-2-2: release23-sources
+	rm -rf $(BENCH23_DIR)
+	mkdir -p $(BENCH23_DIR)/src_2_2
+	cp -r $(RELEASE22_SRC)/rtl $(RELEASE23_SRC)/tb $(BENCH23_DIR)/src_2_2/
+	python3 -c 'import json, sys; text = open(sys.argv[1]).read().replace(sys.argv[2], sys.argv[3]); \
+	  open(sys.argv[4], "w").write(text)' designs/csitx_2_3.json build/release_2_3/src/ $(BENCH23_REL)/src_2_2/ \
+	  $(BENCH23_DIR)/csitx_bench23_2_2.json
+	sed -e 's|^name = "csitx_2_3"$$|name = "csitx_bench23_2_2"|' \
+	  -e 's|^design = "designs/csitx_2_3.json"$$|design = "$(BENCH23_REL)/csitx_bench23_2_2.json"|' \
+	  signoff/csitx_2_3.toml > $(BENCH23_DIR)/csitx_bench23_2_2.toml
+	@grep -q '^design = "$(BENCH23_REL)/csitx_bench23_2_2.json"$$' $(BENCH23_DIR)/csitx_bench23_2_2.toml || \
+	  { echo "bench 2.3: FAIL, signoff/csitx_2_3.toml does not name its design file"; exit 1; }
+	@if $(SIGNOFF) run $(BENCH23_DIR)/csitx_bench23_2_2.toml --only design,bench -j $(THREADS) -v \
+	  --out $(BENCH23_DIR)/run_2_2 > $(BENCH23_DIR)/run_2_2.log 2>&1; then \
+	  echo "bench 2.3: FAIL, release 2.3's bench passes on release 2.2's RTL"; exit 1; fi
+	@grep -E "^(PASS|FAIL|ERROR) +(design|bench)" $(BENCH23_DIR)/run_2_2.log
+	@python3 -c 'import json, sys; \
+	  items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+	  runs = {item["name"]: item["status"] for item in items if item["name"].startswith("run/")}; \
+	  failed = sorted(name for name, status in runs.items() if status != "pass"); \
+	  print("bench 2.3: %d runs, failing on release 2.2: %s" % (len(runs), ", ".join(failed))); \
+	  sys.exit(0 if len(runs) == 12 and failed == sys.argv[2:] else 1)' $(BENCH23_DIR)/run_2_2/report.json \
+	  "run/test=frames,then=commit_handshake" "run/test=regs,then=dropped_lines" || \
+	  { echo "bench 2.3: FAIL, release 2.2's RTL did not fail exactly the two runs with the new cases"; exit 1; }
+	@grep -h "^ERROR" $(BENCH23_DIR)/run_2_2/bench/run.test=frames,then=commit_handshake.log \
+	  $(BENCH23_DIR)/run_2_2/bench/run.test=regs,then=dropped_lines.log | grep "bench:" | cut -c1-160
+	@echo "bench 2.3: on release 2.2's RTL exactly the two runs with the new cases fail"
+
+# Release 2.3 in CI
+# As for release 2.2: scan shift and the four-state run read the slice placed from release 2.3's sources with the
+# compact configuration, and the four-state run the top synthesized with the slice as a black box.
+RELEASE23_CI_DIR = $(RELEASE23_DIR)/ci
+RELEASE23_CI_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(RELEASE23_CI_DIR) DERIVATIVE=compact THREADS=$(THREADS) \
+  SLICE_FILES="$(RELEASE23_SLICE_FILES)" CSITX_FILES="$(RELEASE23_FILES)"
+.PHONY: release23-ci-place-slice release23-ci-scan-shift release23-ci-four-state
+release23-ci-place-slice: release23-sources
+	$(RELEASE23_CI_MAKE) $(RELEASE23_CI_DIR)/slice/3_place.v
+
+release23-ci-scan-shift: release23-ci-place-slice
+	$(SCAN_SHIFT) --level slice --netlist $(RELEASE23_CI_DIR)/slice/3_place.v --folder $(RELEASE23_CI_DIR)/verif/scan_slice
+
+release23-ci-four-state: release23-ci-place-slice
+	$(RELEASE23_CI_MAKE) $(RELEASE23_CI_DIR)/csitx-box/synth.v
+	$(FOUR_STATE) --design csitx_2_3 --bench $(RELEASE23_SRC)/tb/four_state/four_state_tb.sv --runs rtl slice csitx \
+	  --slice-netlist $(RELEASE23_CI_DIR)/slice/3_place.v --csitx-netlist $(RELEASE23_CI_DIR)/csitx-box/synth.v \
+	  --folder $(RELEASE23_CI_DIR)/verif/four_state
+
+# Layout picture of release 2.3's top
+doc/images/csitx_2_3.png: $(PROJECT_DIR)/flow/scripts/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RELEASE23_ECO)/7_eco.def \
+	  PICTURE_PNG=$@ PICTURE_LEFS="$(RELEASE21_VIEWS)/csitx_slice.lef" PICTURE_RESOLUTION=0.5 \
+	  $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE23_DIR)/picture_top.log 2>&1

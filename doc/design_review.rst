@@ -431,13 +431,11 @@ of item C7 answers item 2.
    * - 4
      - The commit's acknowledge cannot fall during a core reset alone.
      - low
-     - Stands, and the outcome differs from the one the reading gave. ``COMMIT`` reads 0 once the register side
-       sees the acknowledge. A ``COMMIT`` written during a core reset that came within about 45 ns after a take
-       copies the shadow registers only after the reset, so shadow writes made after it reach the set. No frame
-       uses a set that was not committed whole. The interface specification states the outcome and tells
-       software to write no shadow register while ``COMMIT`` reads 1.
-     - a simulation of the configuration crossing alone (reset 3 to 25 ns after a take gave the later shadow
-       value, 30 ns and more did not). No bench case.
+     - Closed in release 2.3. ``COMMIT`` reads 0 once the register side sees the acknowledge, and the register
+       side now copies the shadow set at the edge after a ``COMMIT`` whenever the core can take no set, so a
+       ``COMMIT`` written during a core reset soon after a take commits the set as written. Releases 1.2 to 2.2
+       copied it only after the reset, so shadow writes made after the ``COMMIT`` reached the set.
+     - bench run ``frames`` (its ``commit_handshake`` part, which fails on release 2.2's RTL)
    * - 5
      - The window in which a core reset and a register reset count as together was given for one order only.
      - low

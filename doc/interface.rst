@@ -286,9 +286,7 @@ Where requests meet
    * - ``rst_core_n`` during a frame
      - link restart: an open packet is completed with filler and a failing CRC, Frame End follows, and ``pix_ready`` rises once the restart is complete. That frame is counted in ``DROPPED``. A frame whose Frame Start the PHY has not taken is discarded without a count, because the reset erases the core's record of accepted frames. The merge still writes the words that it decides up to the third ``clk_core`` edge after ``rst_core_n`` falls. The PPI side sends them if it reads them before it sees the restart, so a Frame Start among them opens a frame that the restart then closes and counts
    * - ``rst_core_n`` while a set is committed or a commit is pending
-     - the core keeps its committed set through the reset, and a pending commit is taken at the first accepted frame start after it. Shadow writes during the reset do not reach the pending set.
-
-       If the core took a set within about 45 ns before the reset (four ``clk_reg`` and four ``clk_core`` cycles), the handshake of that set ends only after the reset. ``COMMIT`` reads 0 once the set is taken, but a ``COMMIT`` written during the reset copies the shadow registers only when that handshake ends, so shadow writes made after it reach the set, which is taken at the first or second accepted frame start after the reset. To avoid this, write no shadow register while ``COMMIT`` reads 1
+     - the core keeps its committed set through the reset, and a pending commit is taken at the first accepted frame start after it. Shadow writes during the reset do not reach the pending set
    * - ``rst_ppi_n`` during a burst, between the bursts of an open frame, or while a finished frame waits for the PHY
      - the burst ends at once. Every accepted frame whose Frame End the PHY has not taken is dropped and counted in ``DROPPED``, and ``STATUS`` bit 5 is set. The next accepted frame starts clean
    * - ``rst_core_n`` during the restart that a ``rst_ppi_n`` started

@@ -177,7 +177,7 @@ The pipeline never stalls, so a full FIFO is met by not coding. The slice decide
 
 Report queues fill and drain together, so all four slices drop the same lines. A line truncated at x = 0 has a segment of zero words, the only way a segment can be empty.
 
-An uncoded pixel is reconstructed as its prediction (R = P, q = 0), updates no context, and adds no bits and L = 0. It still enters the line buffer and the running length sum. The descriptor gives the first uncoded pixel of each segment, and the line numbers show a dropped line, so a decoder stays in step with the encoder. The merge sets the sticky status bits for truncation and dropped lines.
+An uncoded pixel is reconstructed as its prediction (R = P, q = 0), updates no context, and adds no bits and L = 0. It still enters the line buffer and the running length sum. The descriptor gives the first uncoded pixel of each segment, and the line numbers show a dropped line, so a decoder stays in step with the encoder. The merge sets the sticky status bits for truncation and dropped lines. It flags a dropped line when a report's line number skips or its frame opens past line 0 or past a whole frame, when it closes a frame without its last line, and when it finishes, 63 idle cycles after its input ended, a frame that sent no report.
 
 Rate control
 ------------
@@ -479,7 +479,7 @@ A slice's ``rst_core_n`` stays low for at least two ``clk_core`` edges, and ``rc
    * - clears
      - every register to its default, ``STATUS``, ``FRAMES`` and ``DROPPED``, the register side of the commit handshake, which then commits the defaults, and the target sides of both status crossings. Through its synchronizers it clears the source sides of the status crossings and, together with a core reset, the core's active set.
    * - survives
-     - The holding register of the commit, which loads only while the handshake is idle and so takes the defaults before the register side requests again.
+     - The holding register of the commit. It loads only while the core can take no set, so it takes the defaults at the first edge after the release, before any write can land and before the register side requests again.
 
        The acknowledge of each status crossing, which follows the request even in reset, so that no transfer is taken twice.
 
@@ -494,7 +494,7 @@ At the ports, release 1.2 differs from release 1.1 as follows. The interface spe
 * The merge is cleared two ``clk_core`` cycles later, so it can push up to two more words into the packet FIFO, which the PPI side sends or completes like any other before it sees the restart.
 * A core reset during a restart that a PPI reset started counts the cut from two ``clk_core`` cycles before the core learns of the PPI reset, where release 1.1 counted it only from that time. The count now holds every frame accepted before the reset, where release 1.1 missed a frame accepted in the last two cycles.
 * A core reset and a register reset count as together in windows that have moved by two ``clk_core`` cycles with the core reset first and by three with the register reset first.
-* An acknowledge of the commit handshake that is high when a core reset comes stays high through the reset. ``COMMIT`` then reads 0 during the reset, and a ``COMMIT`` written then copies the shadow registers only after the reset. In release 1.1 the acknowledge was cleared at once, so the register side usually missed it, ``COMMIT`` read 1 and the same set was taken again after the reset.
+* An acknowledge of the commit handshake that is high when a core reset comes stays high through the reset. ``COMMIT`` then reads 0 during the reset, and a ``COMMIT`` written then copies the shadow registers only after the reset, until release 2.3 copies them at once. In release 1.1 the acknowledge was cleared at once, so the register side usually missed it, ``COMMIT`` read 1 and the same set was taken again after the reset.
 * ``ID`` reads 0x43535803.
 
 The reset-crossing check (``scripts/reset_crossings.py``) reads the synthesized netlist. It follows each reset synchronizer's output forward through logic alone and lists every flop whose data or clock-gate enable the reset reaches, unless the flop is on the reset's clock and its next state is constant while the reset is asserted. That exception covers the two synchronizers of ``core_rst_n`` in the core domain. On release 1.1's netlist the check lists the five flops named above. On release 1.2's synthesized and routed netlists it lists only the first stages of ``u_reg_reset_core`` and ``u_reg_reset_ppi``, which are synchronizers. It does not cover:
@@ -516,7 +516,7 @@ The paths that remain start at a single flop that the reset clears, whose either
 * the pixel input's frame-start flops into the configuration crossing's take, where either outcome loads the pending set, which the next accepted frame takes anyway,
 * ``ppi_request_hs`` into the Gray count of Frame Ends, the same flop that drives the PHY,
 * the slice reset registers, which can put two slices into reset one edge apart, while the restart holds every slice in reset and releases all four at one edge,
-* the shadow registers into the holding register of the commit, which loads again from the defaults before the register side requests,
+* the shadow registers into the holding register of the commit, which loads again from the defaults at the first edge after the release,
 * ``u_restart.core_reset_registered`` into the request, ``link_run`` and the slice reset registers, each of which also takes ``core_rst_n`` directly, so that a late value at E1 is masked at E2.
 
 Such a flop has a cycle of its clock, less the logic behind it, to settle when it samples the assertion inside its window. That is less than a synchronizer's first stage has. It is the same exposure as every flop that a reset clears, because the kit's scan flops have no asynchronous clear, so these paths stand. No MTBF figure is given for them.
@@ -544,7 +544,7 @@ Configuration
 
 Software writes the shadow registers (``CONTROL`` bits other than ``enable``, ``BUDGET``, ``LOWER``, ``RATE`` and ``DELIMITER``) and then writes ``COMMIT``. The register block copies the shadow set into a holding register and requests the core to take it. The core takes the whole set at the next accepted frame start, and the settings that the PPI side needs (virtual channel, burst mode and delimiter) travel with that frame's Frame Start through the packet FIFO. Every frame therefore uses one consistent set. ``COMMIT`` reads 1 until the register side sees that the core has taken the set, up to four ``clk_reg`` cycles after the take, and a ``COMMIT`` written while it reads 1 is ignored.
 
-The core keeps its set through a core reset, since the set's flops have no reset, and a commit pending at the reset is taken at the first accepted frame start after it. The core side of the handshake sees the core reset through a synchronizer and takes no set while it shows the reset. An acknowledge that is high when the reset comes stays high until the reset ends, so a ``COMMIT`` written during the reset copies the shadow registers only after it. No frame uses a set that was not committed whole, so the handshake is left as it is, and the interface specification tells software how to avoid the effect. Only a core reset that meets a register reset, seen in the core domain through a synchronizer, clears the set. The register block then commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The register block also resends its set whenever the core shows none. ``enable`` takes effect through a synchronizer without a commit.
+The core keeps its set through a core reset, since the set's flops have no reset, and a commit pending at the reset is taken at the first accepted frame start after it. The core side of the handshake sees the core reset through a synchronizer and takes no set while it shows the reset. An acknowledge that is high when the reset comes stays high until the reset ends. A ``COMMIT`` written meanwhile still copies the shadow registers at the next ``clk_reg`` edge, since the core can take no set while its acknowledge is high, and its request follows once the handshake is idle after the reset. Only a core reset that meets a register reset, seen in the core domain through a synchronizer, clears the set. The register block then commits its defaults, and the core takes them at once, before ``pix_ready`` rises. The register block also resends its set whenever the core shows none. ``enable`` takes effect through a synchronizer without a commit.
 
 Floorplan
 ---------

@@ -3,18 +3,37 @@ Integration notes
 
 Bayeux-CSITX is delivered as one hard block, ``csitx``, that holds its four encoder slices. You place it on the logic die with its south edge against the readout and its north edge toward the PHY adapter. This page says what the block expects from the chip around it. The ports and registers are in the Interface specification, and the timing figures in the README's table name the runs that produced them.
 
+Release 2.3
+-----------
+
+Release 2.3 repairs two faults of release 2.2's spine by a functional ECO on the routed top (``doc/releases.rst``,
+Release 2.3). Take again the top's GDS, which holds release 2.1's slices, its netlist, Liberty views, SPEF and SDCs
+from ``build/release_2_3/handoff/csitx`` (``make release23-handoff``). The top's LEF, its size, pins and
+obstructions, equals release 2.1's, and ``make check-release23-lef`` fails if it does not, so the block drops into
+the chip as before. The slice and every view of it are release 2.1's. The partition constraints are release 2.0's
+``constraints/slice_compact.sdc``, unchanged. ``ID`` reads 0x43535803, and pins, resets, test and scan chains are as
+in release 2.2. What changes for your software:
+
+* A register reset soon after the core takes a set now commits exactly the defaults, and a ``COMMIT`` written
+  during a core reset commits the set as it stood when it was written. No shadow write needs to wait for that.
+* ``STATUS`` bit 4 is also set when a frame loses its last lines, or all of them, and no later frame follows.
+
+The minimum low time of 250 ps for each reset pin stands. The table below is timed on release 2.3's top: the block's
+30 synchronizers give an MTBF of 8,084 years at SS 0.63 V 100 C, where release 2.2's layout gave 8,060, and the cold
+corners are as in release 2.2.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+.. include:: synchronizer_mtbf.rst
+
 Release 2.2
 -----------
 
 Release 2.2 changes no function, view or layout of release 2.1. Both levels are release 2.1's routed layouts, so you keep release 2.1's GDS, netlists, LEF, Liberty views, SPEF and SDCs. ``make release22-handoff`` gathers the same views into ``build/release_2_2/handoff``. The RTL builds the reset synchronizer's test bypass from kit cells, which only matters to a new layout of the top. Two things are new for you:
 
 * Your reset controller must hold each of ``rst_core_n``, ``rst_ppi_n`` and ``rst_reg_n`` low for at least 250 ps (Resets, below). This holds for releases 1.3 to 2.1 too, whose synchronizers use the same flop.
-* The MTBF of every synchronizer is given below. At the specification's slow corner, SS 0.63 V 100 C, the block's 30 synchronizers together give an MTBF of 8,060 years with the fastest input toggling that the design allows, and far more at TT and FF. At 0.63 V the flops resolve more slowly when they are cold: the time constant is 21.6 ps at 100 C, 36.4 ps at 0 C and 53.9 ps at -40 C, so the block's MTBF falls to 2.7e-4 years (2.4 hours) at SS 0.63 V 0 C and 1.4e-7 years (4 s) at SS 0.63 V -40 C, led by the synchronizers into ``clk_core``. Those corners lie outside the specification's, which signs timing off at SS 0.63 V 100 C and FF 0.77 V 0 C, and the kit has no cold slow Liberty to time them, so their resolution times are taken from the 100 C timing. No temperature between 0 C and 100 C was characterized. If your product can run slow silicon at 0.63 V colder than 100 C, raise the supply there or ask for three-stage synchronizers into ``clk_core``, which a later functional release would have to add.
-
-Synchronizer MTBF
-~~~~~~~~~~~~~~~~~
-
-.. include:: synchronizer_mtbf.rst
+* The MTBF of every synchronizer was given for release 2.2's layout (release 2.3's table is under Release 2.3). At the specification's slow corner, SS 0.63 V 100 C, the block's 30 synchronizers together give an MTBF of 8,060 years with the fastest input toggling that the design allows, and far more at TT and FF. At 0.63 V the flops resolve more slowly when they are cold: the time constant is 21.6 ps at 100 C, 36.4 ps at 0 C and 53.9 ps at -40 C, so the block's MTBF falls to 2.7e-4 years (2.4 hours) at SS 0.63 V 0 C and 1.4e-7 years (4 s) at SS 0.63 V -40 C, led by the synchronizers into ``clk_core``. Those corners lie outside the specification's, which signs timing off at SS 0.63 V 100 C and FF 0.77 V 0 C, and the kit has no cold slow Liberty to time them, so their resolution times are taken from the 100 C timing. No temperature between 0 C and 100 C was characterized. If your product can run slow silicon at 0.63 V colder than 100 C, raise the supply there or ask for three-stage synchronizers into ``clk_core``, which a later functional release would have to add.
 
 Release 2.1
 -----------

@@ -1,9 +1,124 @@
 Release history
 ===============
 
-Release 1.0 is the frozen design, signed off at both levels. Releases 1.1, 1.2 and 1.3 are functional ECOs on routed databases, each with its RTL change as a patch in ``eco/``. Release 2.0 is release 1.3's RTL laid out again in a smaller outline, release 2.1 changes one unit of its slice for power, and release 2.2 keeps release 2.1's layouts with the reset synchronizer's bypass in RTL and a characterized reset low time and MTBF. Each release's sign-off record is in ``runs/`` (``runs/release_1_0.rst`` to ``runs/release_1_3.rst``, ``runs/compact.rst``, ``runs/release_2_1.rst`` and ``runs/release_2_2.rst``).
+Release 1.0 is the frozen design, signed off at both levels. Releases 1.1, 1.2 and 1.3 are functional ECOs on routed databases, each with its RTL change as a patch in ``eco/``. Release 2.0 is release 1.3's RTL laid out again in a smaller outline, release 2.1 changes one unit of its slice for power, release 2.2 keeps release 2.1's layouts with the reset synchronizer's bypass in RTL and a characterized reset low time and MTBF, and release 2.3 repairs two faults of release 2.2's spine by a functional ECO on the routed top. Each release's sign-off record is in ``runs/`` (``runs/release_1_0.rst`` to ``runs/release_1_3.rst``, ``runs/compact.rst`` and ``runs/release_2_1.rst`` to ``runs/release_2_3.rst``).
 
-The RTL is frozen at commit 28b7675. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. The changes of releases 1.1 and 1.2 are the patches ``eco/release_1_1.patch`` and ``eco/release_1_2.patch``, for the faults in their errata, and release 1.3's is ``eco/release_1_3.patch``, for the SRAMs' clock power.
+The RTL is frozen at commit 28b7675. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. The changes of releases 1.1 and 1.2 are the patches ``eco/release_1_1.patch`` and ``eco/release_1_2.patch``, for the faults in their errata, and release 1.3's is ``eco/release_1_3.patch``, for the SRAMs' clock power. Release 2.3's, ``eco/release_2_3.patch``, is for the faults in release 2.2's errata.
+
+Release 2.3
+-----------
+
+Release 2.3 repairs two faults of release 2.2's spine, in the errata below, and changes nothing else. Its RTL
+(``eco/release_2_3.patch``, after the patches of releases 1.1 to 2.2) touches the commit crossing and the merge. The
+crossing copies the shadow set into its holding register at the first ``clk_reg`` edge at which the core can take
+no set, where it used to wait until the handshake was idle, so a register reset commits exactly the defaults
+whatever the handshake was doing, and a ``COMMIT`` commits the set as it stood when it was written. The merge flags
+a dropped line when, after its 63 quiet cycles, it closes a frame without its last line or retires a frame that sent
+no report, and it flags a whole skipped frame at the next frame's open only if it has not retired it so already.
+The change is a functional ECO on release 2.1's routed top, which releases 2.0 to 2.2 share: the netlist patch
+(``eco/release_2_3_netlist.tcl``, generated from ``eco/release_2_3.cones`` and the release's synthesis) replaces
+the next-state logic of 54 registers with 275 new cells, the 108 cells left driving nothing are removed, and 701 nets
+are routed again, with no other cell moved (``make release23-report``). The top's LEF is release 2.1's. The slice is
+release 2.1's, with every view. The bench gains two cases (``eco/release_2_3_bench.patch``), and each fails on
+release 2.2's RTL. ``ID`` still reads 0x43535803. Integration takes again the top's views (``doc/integration.rst``,
+Release 2.3), and ``runs/release_2_3.rst`` records the runs.
+
+.. list-table:: Errata of release 2.2
+   :header-rows: 1
+
+   * - Fault
+     - Release 2.2
+     - Release 2.3
+     - Check
+   * - A register reset 0 to about 20 ns after the core takes a committed set, followed by a shadow write in the
+       first or second ``clk_reg`` cycle after the register domain is released
+     - the register side copied the shadow set only when the taken set's handshake was idle, after the write, so
+       the next frame used the write with every other setting at its default, a set never committed. ``COMMIT``
+       read 1 all the while (medium)
+     - the holding register copies the defaults at the first edge after the release, before any write can land
+     - bench run ``frames``, its ``commit_handshake`` part: ten register resets 0 to 5 ns after a take, 250 ps and
+       3.3 ns low, the write in the first or second cycle, each failing on release 2.2
+   * - A ``COMMIT`` written during a core reset soon after a take, followed by a shadow write
+     - the same wait let the later write reach the committed set. The interface specification stated the window
+       (about 45 ns after a take) and told software to write no shadow register while ``COMMIT`` read 1 (low)
+     - the ``COMMIT`` copies the set at the next edge
+     - the same run, two cases with a 1 us core reset 5 ns after the take
+   * - The last lines of a frame dropped, or all its lines
+     - ``STATUS`` bit 4 stayed clear. It was set only when a later report showed a gap, so never for the last frame
+       before an idle spell (medium)
+     - the merge flags the frame when it closes or retires it after 63 quiet cycles, once
+     - bench run ``regs``, its ``dropped_lines`` part: a six-line frame losing line 5, and a one-line frame losing
+       its only line, then a clean frame after which a cleared ``STATUS`` must stay 0
+
+Release 2.2 targets against measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the build whose inputs are those of release 2.2's commit bc9fc93 (``runs/release_2_2.rst``, and
+a fresh clone of the commit in ``runs/make_signoff_2_2.rst``). Release 2.2's layouts are release 2.1's. The
+insertion of ``clk_ppi`` and ``clk_reg`` was not measured for release 2.2 at its release. Flat timing of the same
+layouts with the script of release 2.3 gives the figures in brackets (``make release22-flat-timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.2
+     - Run
+   * - setup slack, flat across both levels, func, slow
+     - +70.4 ps
+     - ``make release22-flat-timing``
+   * - hold slack, flat, slow / fast
+     - func +28.2 / +10.0 ps, shift +28.2 / +10.0 ps
+     - as above
+   * - slice setup / hold slack in sign-off
+     - +75.8 / +9.1 ps
+     - ``signoff/slice_2_2.toml``
+   * - top setup / hold slack in sign-off, slices by their views
+     - +211.0 / +9.8 ps
+     - ``signoff/csitx_2_2.toml``
+   * - clock insertion to every flop and SRAM, both levels
+     - ``clk_core`` 344.7 ps slow, 214.8 ps fast (``clk_ppi`` 87.9 / 53.3 ps, ``clk_reg`` 94.0 / 55.2 ps)
+     - flat timing
+   * - clock insertion to each slice's clock pin
+     - 108.1 to 108.2 ps
+     - flat timing
+   * - core skew across both levels
+     - 25.9 ps slow, 18.2 ps fast
+     - flat timing
+   * - partition constraints
+     - ``constraints/slice_compact.sdc`` as in releases 2.0 and 2.1, every margin non-negative (11 ps at the least),
+       but rebudgeted twice and with ``seg_step`` padded at the top (Release 2.3 targets, in the README)
+     - ``make release22-budget-check`` (its table equals ``constraints/budget_2_1.rst``)
+   * - SLVT share
+     - 7.2% slice, 3.0% top, 6.2% over the block
+     - ``make release22-check-targets``
+   * - slice area and utilization
+     - 8,985 um2 (66.96 x 134.19 um), 68.0%
+     - as above
+   * - die
+     - 148.24 x 310.70 um, 46,058 um2, 2.10
+     - the sign-off command's goals
+   * - channels between slices
+     - 9.960 and 9.996 um
+     - targets check
+   * - static IR drop, 1.2 mW per SRAM
+     - 0.73% top, 0.27% slice
+     - the sign-off command's ir check
+   * - power on the workload, top with four slices
+     - 44.74 mW (slice 10.18 mW)
+     - the sign-off command's power check, ``make release22-power``
+   * - sustained throughput
+     - 3.973
+     - testbench run ``test=workload``
+   * - minimum low time of each reset pin
+     - 250 ps, twice the 112.6 ps that the flop's clear needs at SS with the pin's pulse narrowing
+     - ``make flop-characterize``, ``make reset-pulse-paths`` (the specification, Minimum reset low time)
+   * - synchronizer MTBF, the block's 30 synchronizers together
+     - 8,060 years at SS 0.63 V 100 C, with the fastest toggling that the design allows; 2.7e-4 years (2.4 hours) at SS 0.63 V 0 C and 1.4e-7 years (4 s) at SS 0.63 V -40 C, the worst corner, outside the specification's corners
+     - ``make mtbf-table`` (``doc/integration.rst``, Synchronizer MTBF)
+   * - cells placed
+     - 73,219 (4 x 13,872 and 17,731)
+     - targets check
 
 Release 2.2
 -----------

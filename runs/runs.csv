@@ -88,3 +88,10 @@ record_csitx_2_2,csitx,sign-off,0.2110,0.000,0.0098,0,0,2840,"--record on releas
 ci_release_2_2,all,CI,,,,,,,"fresh clone of bc9fc93 (release 2.2) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 850 s, beside a sign-off run"
 make_signoff_2_2,both,sign-off,0.0704,0.000,0.0100,0,0,,"fresh clone of bc9fc93 (release 2.2), make signoff-2-2 THREADS=6 SIGNOFF_ARGS=--release: 32 passed, 0 failed in 86.2 min; DEFs and GDS byte for byte the release build's; figures as the README"
 ci_release_2_2_records,all,CI,,,,,,,"fresh clone of 86efabb (inputs of release 2.2) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 487 s, beside a sign-off run"
+eco_2_3,csitx,ECO,,,,0,0,,"release 2.3's functional ECO on release 2.1's routed top: 54 registers, 275 cells added, 108 removed, 701 nets routed with no violation; setup +188.6 ps slow, hold +11.1 ps fast in the ECO stage, nothing to repair; LEF equals release 2.1's; netlist proved equal to release 2.3's RTL in 4.7 s without hints (exit 2 after 351 s with hints)"
+bench_2_3,csitx,bench,,,,,,,"release 2.3's twelve runs in the sign-off command: 17 of 17 items; on release 2.2's RTL exactly frames+commit_handshake and regs+dropped_lines fail (15 of 17)"
+flat_2_3,both,flat timing,0.0704,0.000,0.0100,,,,"release 2.3: setup +70.4 ps, hold func/shift +34.2/+10.0 ps; insertion clk_core 344.8/214.8, clk_ppi 87.9/53.3, clk_reg 94.0/55.2 ps (slow/fast); skew 25.9/18.2 ps"
+mtbf_2_3,csitx,MTBF,,,,,,,"30 synchronizers on release 2.3's routed top: block MTBF 8,084 years at SS 100 C, 2.7e-4 years at SS 0 C, 1.4e-7 years at SS -40 C (100 C timing)"
+record_slice_2_3,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on release 2.3's slice (release 2.1's routed slice): SIGNOFF PASS with 28 checks, 14 figures written; figures equal release 2.2's; mutants 28 of 30 and 19 of 20"
+record_csitx_2_3,csitx,sign-off,0.1922,0.000,0.0100,0,0,2849,"--record on release 2.3's top (the ECO of release 2.1's routed top): SIGNOFF PASS with 29 checks, 16 figures written; mutants 28 of 30 and 19 of 20; power 44.739 mW"
+ci_release_2_3_sources,all,CI,,,,,,,"fresh clone of 401c5c4 (release 2.3's sources and targets) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 529 s, beside a sign-off run"

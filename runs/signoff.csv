@@ -95,6 +95,22 @@ csitx_2_2,setup_slack_ns,0.210952
 csitx_2_2,synth_cells,10843
 csitx_2_2,timed_endpoints,17733
 csitx_2_2,wire_length_um,121926
+csitx_2_3,bench_cycles,35483
+csitx_2_3,bench_pixels_per_cycle,3.973
+csitx_2_3,cell_area_um2,2848.74
+csitx_2_3,core_area_um2,44062.4
+csitx_2_3,die_area_um2,46058.2
+csitx_2_3,die_aspect,2.09593
+csitx_2_3,excepted_endpoints,670
+csitx_2_3,exceptions,20
+csitx_2_3,hold_slack_ns,0.010029
+csitx_2_3,max_delays_ns,1.111
+csitx_2_3,period_ns,1.111
+csitx_2_3,power_mw,44.7385
+csitx_2_3,setup_slack_ns,0.192195
+csitx_2_3,synth_cells,11086
+csitx_2_3,timed_endpoints,17733
+csitx_2_3,wire_length_um,122847
 csitx_compact,bench_cycles,35483
 csitx_compact,bench_pixels_per_cycle,3.973
 csitx_compact,cell_area_um2,2840.46
@@ -167,6 +183,20 @@ slice_2_2,setup_slack_ns,0.075795
 slice_2_2,synth_cells,11741
 slice_2_2,timed_endpoints,23138
 slice_2_2,wire_length_um,105426
+slice_2_3,bench_cycles,35483
+slice_2_3,bench_pixels_per_cycle,3.973
+slice_2_3,cell_area_um2,2962.13
+slice_2_3,core_area_um2,6081.57
+slice_2_3,die_area_um2,8985.36
+slice_2_3,excepted_endpoints,0
+slice_2_3,exceptions,2
+slice_2_3,hold_slack_ns,0.009141
+slice_2_3,period_ns,1.111
+slice_2_3,power_mw,10.1807
+slice_2_3,setup_slack_ns,0.075795
+slice_2_3,synth_cells,11741
+slice_2_3,timed_endpoints,23138
+slice_2_3,wire_length_um,105426
 slice_compact,bench_cycles,35483
 slice_compact,bench_pixels_per_cycle,3.973
 slice_compact,cell_area_um2,2830.56

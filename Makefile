@@ -1868,6 +1868,11 @@ release23-sources: $(RELEASE23_SRC)/applied
 bench-2-3: release23-sources
 	$(SIGNOFF) run signoff/csitx_2_3.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/csitx-2-3-bench
 
+# Release 2.1's files that release 2.3 reads
+# They come from release 2.1's build, which a fresh checkout makes first.
+$(RELEASE21_TOP_ECO)/7_eco.odb $(RELEASE21_TOP_ECO)/7_eco.v $(RELEASE21_TOP_ECO)/7_eco.def $(RELEASE21_SLICE_ECO)/7_eco.gds \
+  $(RELEASE21_VIEWS)/csitx_slice_slow.lib: release21-top ;
+
 # Synthesis of release 2.3's top
 # The top with release 2.1's slice as a block, as the reference of the ECO and of its equivalence check.
 RELEASE23_DIR = $(BUILD_DIR)/release_2_3

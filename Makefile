@@ -2047,8 +2047,9 @@ release23-power:
 	  --title "Top, release 2.3" --output $(RELEASE23_DIR)/power_csitx.rst
 
 # Flat timing, hand-off, budget table and scan shift on release 2.1's slice and the ECO's top
+RELEASE23_FLAT_DIR ?= $(RELEASE23_DIR)/flat
 release23-flat-timing: release23-top
-	$(RELEASE21_MAKE) flat-timing $(RELEASE23_FLAT) FLAT_DIR=$(RELEASE23_DIR)/flat
+	$(RELEASE21_MAKE) flat-timing $(RELEASE23_FLAT) FLAT_DIR=$(RELEASE23_FLAT_DIR)
 
 release23-handoff: release23-top
 	$(RELEASE21_MAKE) handoff $(RELEASE23_FLAT) $(RELEASE23_HANDOFF)
@@ -2097,7 +2098,7 @@ INSERTION_CASES = $(RELEASE23_DIR)/flat_insertion
 test-flat-insertion: release23-top
 	@mkdir -p $(INSERTION_CASES)
 	@if $(MAKE) --no-print-directory release23-flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_INSERTION_PS=1 \
-	  FLAT_DIR=$(INSERTION_CASES) > $(INSERTION_CASES)/flat_timing.log 2>&1; \
+	  RELEASE23_FLAT_DIR=$(INSERTION_CASES) > $(INSERTION_CASES)/flat_timing.log 2>&1; \
 	then echo "flat insertion: FAIL, a limit of 1 ps passed flat timing"; exit 1; fi
 	@grep "insertion to every flop" $(INSERTION_CASES)/flat_timing.log
 	@for clock in clk_core clk_ppi clk_reg; do \
@@ -2177,3 +2178,10 @@ doc/images/csitx_2_3.png: $(PROJECT_DIR)/flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RELEASE23_ECO)/7_eco.def \
 	  PICTURE_PNG=$@ PICTURE_LEFS="$(RELEASE21_VIEWS)/csitx_slice.lef" PICTURE_RESOLUTION=0.5 \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_DIR)/flow/scripts/picture.tcl > $(RELEASE23_DIR)/picture_top.log 2>&1
+
+# Release 2.3's layouts as released
+# A later release must still build release 2.3 as released, by the hashes of its final DEFs in
+# eco/release_2_3_defs.sha256 (the slice's is release 2.1's).
+.PHONY: check-release23-defs
+check-release23-defs: release23-top
+	cd $(PROJECT_DIR) && sha256sum --check --strict eco/release_2_3_defs.sha256

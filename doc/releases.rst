@@ -50,6 +50,11 @@ Release 2.3), and ``runs/release_2_3.rst`` records the runs.
      - bench run ``regs``, its ``dropped_lines`` part: a six-line frame losing line 5, and a one-line frame losing
        its only line, then a clean frame after which a cleared ``STATUS`` must stay 0
 
+Release 2.3 is commit f582c3d. Both levels pass the sign-off command's release bars: ``SIGNOFF PASS slice_2_3: 28
+passed`` and ``SIGNOFF PASS csitx_2_3: 29 passed``, in ``make signoff-2-3 THREADS=6 SIGNOFF_ARGS=--release`` in a
+fresh clone of the commit (``runs/make_signoff_2_3.rst``). Neither level has a pending list, so nothing is waived.
+One target is missed as before: the derivative's partition constraint set was rebudgeted twice (README, open items).
+
 Release 2.2 targets against measured results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

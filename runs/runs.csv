@@ -96,3 +96,4 @@ record_slice_2_3,slice,sign-off,0.0758,0.000,0.0091,0,0,2962,"--record on releas
 record_csitx_2_3,csitx,sign-off,0.1922,0.000,0.0100,0,0,2849,"--record on release 2.3's top (the ECO of release 2.1's routed top): SIGNOFF PASS with 29 checks, 16 figures written; mutants 28 of 30 and 19 of 20; power 44.739 mW"
 ci_release_2_3_sources,all,CI,,,,,,,"fresh clone of 401c5c4 (release 2.3's sources and targets) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 529 s, beside a sign-off run"
 make_signoff_2_3,both,sign-off,0.0704,0.000,0.0100,0,0,,"fresh clone of f582c3d (release 2.3), make signoff-2-3 THREADS=6 SIGNOFF_ARGS=--release: 25 passed, 0 failed in 90.7 min; SIGNOFF PASS slice_2_3 (28) and csitx_2_3 (29); top DEF and GDS byte for byte the release build's; figures as the README"
+ci_release_2_3_records,all,CI,,,,,,,"fresh clone of ed15650 (release 2.3 with its records) with an empty environment and HOME: .ci/run, 25 passed, 0 failed, 540 s"
